@@ -186,7 +186,9 @@ Reset interaction
    * - configuration reset after ``cfg_ack`` rises
      - ``cfg_ack`` and ``cfg_rdata`` clear; the access has happened
    * - both resets
-     - each side behaves as above; after both end, the port is idle within 8 configuration cycles
+     - each side behaves as above; the core takes no request in its first 64 cycles after reset,
+       so a request register that powered up set is cleared before the core can see it; after
+       both resets end, the port is idle within 8 configuration cycles
 
 Register map
 ------------
@@ -233,13 +235,13 @@ clear: a write to a setting while running is acknowledged, changes nothing, and 
      - TRACK_LOOP
      - [3:0] ``KP``, [7:4] ``KI``
      - setting
-     - KP 8, KI 14
+     - KP 8, KI 15
      - track loop shifts
    * - 0x05
      - GLOBAL_LOOP
      - [3:0] ``GKP``, [7:4] ``GKI``
      - setting
-     - GKP 6, GKI 10
+     - GKP 2, GKI 8
      - global loop shifts
    * - 0x06
      - RELIABILITY
