@@ -78,7 +78,10 @@ at 0. A registered valid sample whose track field equals the expected track is *
 enters the pipeline and the expected track advances by one (modulo 4). A valid sample with
 another track field is discarded, leaves the expected track as it is, and pulses the tile's
 track-error status for one cycle. A source that is out of rotation is therefore re-aligned
-within three samples. While the run bit is clear the expected track is held at 0.
+within three samples. While the run bit is clear no sample is accepted and the expected track
+keeps its value, so a stream that restarts at track 0 is re-aligned by the same rule. Samples
+that wait in the pipeline while the run bit is clear are finished with the settings that hold
+when they move on.
 
 The sample pipeline advances only in a cycle that accepts a sample, so a gap in the stream
 holds it. We count pipeline positions in *steps*: a sample is in stage P1 after the edge that
@@ -96,7 +99,7 @@ Each track ``t`` has a phase ``phi`` (24 bits, unsigned), a window offset ``w`` 
 track ``t``::
 
     step  = sat(F + r, 2^21)          F: the tile frequency register in the accepting cycle
-    sum   = phi + step                25-bit signed result
+    sum   = phi + step                26-bit signed result
     phi'  = sum mod 2^24
 
 A *forward wrap* is ``step >= 0`` and ``sum >= 2^24``; a *backward wrap* is ``step < 0`` and
