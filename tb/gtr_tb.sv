@@ -629,7 +629,7 @@ module gtr_tb;
   task automatic wait_frame_start();
     do begin
       @(posedge clk);
-    end while (!rst_n || edges_high < 1 || (edges_high - 1) % 4 != 0);
+    end while (!rst_n || edges_high < 2 || (edges_high - 2) % 4 != 0);
   endtask
 
   // Drives the case from cycle 0, or its first cycles only, then drains.
