@@ -1,0 +1,91 @@
+{
+  "top": "gtr_tile",
+  "files": [
+    "rtl/gtr_coef_pkg.sv",
+    "rtl/gtr_clock_gate.sv",
+    "rtl/gtr_tile_delay.sv",
+    "rtl/gtr_tile_detector.sv",
+    "rtl/gtr_tile_filter.sv",
+    "rtl/gtr_tile_frame.sv",
+    "rtl/gtr_tile_input.sv",
+    "rtl/gtr_tile_loop.sv",
+    "rtl/gtr_tile_phase.sv",
+    "rtl/gtr_tile_reliability.sv",
+    "rtl/gtr_tile_tap.sv",
+    "rtl/gtr_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gtr_tb",
+    "files": [
+      "rtl/gtr_seed_pkg.sv",
+      "rtl/gtr_sync.sv",
+      "rtl/gtr_sram_256x64.sv",
+      "rtl/gtr_top_buffer.sv",
+      "rtl/gtr_top_capture.sv",
+      "rtl/gtr_top_config_port.sv",
+      "rtl/gtr_top_feeder.sv",
+      "rtl/gtr_top_loop.sv",
+      "rtl/gtr_top_normalizer.sv",
+      "rtl/gtr_top_output.sv",
+      "rtl/gtr_top_packer.sv",
+      "rtl/gtr_top_registers.sv",
+      "rtl/gtr_top_reset.sv",
+      "rtl/gtr_top_row.sv",
+      "rtl/gtr_top_setting.sv",
+      "rtl/gtr_top_tree.sv",
+      "rtl/gtr_top.sv",
+      "tb/gtr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.gen_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=erasures",
+      "+test=dropout,weights",
+      "+test=defect",
+      "+test=saturation",
+      "+test=slips",
+      "+test=rounding,track_errors",
+      "+test=backpressure",
+      "+test=latency",
+      "+test=resets",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/gtr_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/gtr_tile/setup.tcl",
+    "sdc": [
+      "constraints/gtr_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

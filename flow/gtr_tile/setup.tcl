@@ -1,0 +1,35 @@
+# gtr_tile settings, by stage
+
+set design gtr_tile
+set design_json designs/gtr_tile.json
+set black_boxes {}
+set macro_views {}
+
+# synthesis
+set clock_port clk
+set clock_period_ps 941
+set vt_flavors {L SL R}
+
+# floorplan
+set core_utilization 0.62
+set core_margin_um 0.54
+set pin_edge east
+set tap_distance_um 25
+set macro_halo_um 0
+
+# routing and power
+set min_routing_layer M2
+set max_routing_layer M6
+set supply_pin_layer M6
+
+# scan: chains of each clock domain, and the flops that must not end a chain
+set scan_plan {clk {0 1 2 3}}
+set synchronizer_pattern *first_stage*
+
+# constraints
+set sdc_flow constraints/gtr_tile/flow.sdc
+set sdc_abstract constraints/gtr_tile/abstract.sdc
+
+# placement
+set place_density 0.70
+set setup_margin_ps 30

@@ -1,0 +1,42 @@
+# gtr_top settings, by stage
+
+set design gtr_top
+set design_json designs/gtr_top.json
+set black_boxes {gtr_tile}
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set macro_views [dict create \
+  fakeram_256x64 [dict create lef $kit_dir/lef/fakeram_256x64.lef lib $kit_dir/lib/NLDM/fakeram_256x64.lib] \
+  gtr_tile [dict create lef build/gtr_tile/gtr_tile.lef lib build/gtr_tile/gtr_tile_CORNER.lib]]
+
+# synthesis
+set clock_port clk
+set clock_period_ps 941
+set vt_flavors {L SL R}
+
+# floorplan: strips around the two tile columns, channels between tiles, the spine between columns
+set west_strip_um 4.0
+set east_strip_um 6.0
+set south_strip_um 10.0
+set north_strip_um 4.0
+set channel_um 8.0
+set spine_um 48.0
+set sram_gap_um 3.0
+set core_margin_um 0.54
+set macro_halo_um 1.0
+set tap_distance_um 25
+
+# routing and power
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_pin_layer M9
+
+# scan: chains of each clock domain, and the flops that must not end a chain
+set scan_plan {clk {0 1 2 3 4 5 6 7} cfg_clk {8}}
+set synchronizer_pattern *first_stage*
+
+# constraints
+set sdc_flow constraints/gtr_top/flow.sdc
+
+# placement
+set place_density 0.60
+set setup_margin_ps 30
