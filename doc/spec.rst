@@ -495,8 +495,16 @@ Partitions and floorplan
 ------------------------
 
 ``gtr_tile`` is hardened once and placed eight times. The top holds the tiles, the eight SRAMs
-and about 16,000 cells of its own. The sizes below are the planned ones and are set again from
-the first synthesis.
+and its own logic. The plan put a tile at about 23,000 cells and the top at about 16,000 of its
+own. The first synthesis gave 12,500 mapped cells for a tile at ``TAPS = 12`` and, with the
+flow's buffering, 15,300 at ``TAPS = 16``, the largest tap count accepted and so the nearest to
+the plan. ``TAPS`` is therefore 16, and the planned size of a tile is corrected to about 16,000
+placed cells. The top's own logic synthesizes to about 20,500 cells. Both stay under the
+ceilings of 46,000 and 32,000 cells.
+
+The sizes follow from the synthesized area. A tile's cells take about 2,060 um2 with scan
+flops; at 62% utilization that needs 3,320 um2 of core, a square of about 58 um, and the
+flow rounds it to the rows and tap pitch.
 
 .. list-table::
    :header-rows: 1
@@ -504,21 +512,21 @@ the first synthesis.
    * - item
      - size
      - basis
-   * - tile core
-     - about 68 x 68 um
-     - 23,000 cells at about 0.125 um2 each, 62% utilization
+   * - tile
+     - 61.2 x 61.3 um (core 60.2 x 60.2 um)
+     - 2,060 um2 of cells at 62% utilization, 0.5 um margin
    * - SRAM (``fakeram_256x64``)
      - 16.72 x 42.0 um
      - the platform's view; pins on one long edge on M4, M1 to M4 blocked
    * - column
-     - 4 tiles and 3 channels of 8 um, about 296 um
+     - 4 tiles and 3 channels of 8 um, 269.2 um
      - channels at most 10 um
    * - spine
-     - about 48 um
-     - two SRAM stacks, halos and a centre column of logic
+     - 48 um
+     - two SRAM stacks of 16.7 um, their halos and a centre column of logic
    * - die
-     - about 194 x 310 um
-     - west strip 4 um, east strip 6 um, south strip 10 um
+     - 180.5 x 283.2 um
+     - west strip 4 um, two tiles, spine, east strip 6 um; south strip 10 um, column, north strip 4 um
 
 The tiles stand in two columns of four, and the east column is the west column mirrored, so
 every tile's pins face the spine. Each SRAM sits in the spine beside the tile it serves, in two
@@ -532,7 +540,13 @@ Power grid
 
 Tiles route on M1 to M6 and put their supply pins on M6. The top routes on M1 to M7, and M8
 and M9 carry power, joined to the tiles' M6 pins through M7. The block is fed from the chip's
-bump array above it, with feed points of both rails over each SRAM stack. The SRAMs draw 5 mW
+bump array above it. Bumps of 16 um stand in four columns, one over the middle of each tile
+column and one over each SRAM stack (x = 34.6, 76.6, 101.9 and 143.9 um on the current die),
+in rows 20 um apart from y = 20 um. The two rails alternate along a column and between
+neighbouring columns, so each rail has a bump every 40 um in every column and every SRAM has
+feed points of both rails above it. The M8 and M9 straps come in pairs every 10 um, so each
+pad lands on a strap of its rail, and sign-off takes one feed point on each such strap under the
+pad. The SRAMs draw 5 mW
 each over 702 um2 (about 7 W/mm2), so M5 straps land on their M4 supply pins and the M8 and M9
 straps over the spine are wider.
 

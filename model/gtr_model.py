@@ -84,7 +84,7 @@ class Settings:
             self.freq_init = signed(data, 24)
         elif addr == COAST_REG:
             self.coast_len = data & 0xFFFF
-            self.reacq_len = 64
+            self.reacq_len = (data >> 16) & 0xFFFF
 
     @classmethod
     def from_writes(cls, writes):
@@ -129,7 +129,7 @@ class Tile:
 
     detector_sign = 1
 
-    def __init__(self, index, settings, taps=12, trace=None):
+    def __init__(self, index, settings, taps=16, trace=None):
         self.index = index
         self.settings = settings
         self.taps = taps
@@ -425,7 +425,7 @@ def normalize(e_total, w_total):
     return ne
 
 
-def simulate(settings, stim, drain, taps=12, frozen=False, extra_latency=0, capture_delay=1,
+def simulate(settings, stim, drain, taps=16, frozen=False, extra_latency=0, capture_delay=1,
              trace_tiles=None, tile_class=Tile):
     """Run the stimulus and the drain; return the detector words and the final register values."""
     total_cycles = stim.cycles + drain
@@ -554,7 +554,7 @@ def main():
     parser.add_argument("--tile", type=int, default=0)
     parser.add_argument("--track", type=int, default=None)
     parser.add_argument("--frozen", action="store_true", help="hold the global loop at FREQ_INIT")
-    parser.add_argument("--taps", type=int, default=12)
+    parser.add_argument("--taps", type=int, default=16)
     parser.add_argument("--frames", action="store_true", help="print the frame sums and the loop update")
     parser.add_argument("--check", action="store_true", help="compare the model with the case's expected files")
     args = parser.parse_args()

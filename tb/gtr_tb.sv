@@ -65,15 +65,38 @@ module gtr_tb;
   // design
   logic rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
-  logic [7:0] smp_valid = '0;
-  logic [12:0] smp_data [STREAMS] = '{default: '0};
-  logic [7:0] det_ready = '1;
+  logic [7:0] smp_valid_drive = '0;
+  logic [12:0] smp_data_drive [STREAMS] = '{default: '0};
+  logic [7:0] det_ready_drive = '1;
   wire [7:0] det_valid;
   wire [63:0] det_data [STREAMS];
-  logic cfg_req = 1'b0;
-  logic cfg_we = 1'b0;
-  logic [7:0] cfg_addr = '0;
-  logic [31:0] cfg_wdata = '0;
+  logic cfg_req_drive = 1'b0;
+  logic cfg_we_drive = 1'b0;
+  logic [7:0] cfg_addr_drive = '0;
+  logic [31:0] cfg_wdata_drive = '0;
+
+  // Inputs reach the design 100 ps after the bench sets them. Verilator with --timing lets a flop
+  // take a value that the bench assigns right after the same edge, so without the delay a drive
+  // after @(posedge clk) could land one cycle early; the bench's own monitors read these nets too.
+  localparam real DRIVE_DELAY_NS = 0.1;
+  wire [7:0] smp_valid;
+  wire [12:0] smp_data [STREAMS];
+  wire [7:0] det_ready;
+  wire cfg_req;
+  wire cfg_we;
+  wire [7:0] cfg_addr;
+  wire [31:0] cfg_wdata;
+
+  assign #(DRIVE_DELAY_NS) smp_valid = smp_valid_drive;
+  assign #(DRIVE_DELAY_NS) det_ready = det_ready_drive;
+  assign #(DRIVE_DELAY_NS) cfg_req = cfg_req_drive;
+  assign #(DRIVE_DELAY_NS) cfg_we = cfg_we_drive;
+  assign #(DRIVE_DELAY_NS) cfg_addr = cfg_addr_drive;
+  assign #(DRIVE_DELAY_NS) cfg_wdata = cfg_wdata_drive;
+
+  for (genvar i = 0; i < STREAMS; i++) begin : gen_drive
+    assign #(DRIVE_DELAY_NS) smp_data[i] = smp_data_drive[i];
+  end
   wire cfg_ack;
   wire [31:0] cfg_rdata;
   logic scan_en = 1'b0;
@@ -393,16 +416,16 @@ module gtr_tb;
         abort("cfg_ack stays high with no request");
       end
     end
-    cfg_req <= 1'b1;
-    cfg_we <= write;
-    cfg_addr <= address;
-    cfg_wdata <= data;
+    cfg_req_drive <= 1'b1;
+    cfg_we_drive <= write;
+    cfg_addr_drive <= address;
+    cfg_wdata_drive <= data;
 
     waited = 0;
     do begin
       @(posedge cfg_clk);
       if (!cfg_rst_n) begin
-        cfg_req <= 1'b0;
+        cfg_req_drive <= 1'b0;
         return;
       end
       waited++;
@@ -414,10 +437,10 @@ module gtr_tb;
     read_data = cfg_rdata;
 
     // Address and data may change once the request falls, so the master scrambles them.
-    cfg_req <= 1'b0;
-    cfg_we <= 1'($urandom);
-    cfg_addr <= 8'($urandom);
-    cfg_wdata <= $urandom;
+    cfg_req_drive <= 1'b0;
+    cfg_we_drive <= 1'($urandom);
+    cfg_addr_drive <= 8'($urandom);
+    cfg_wdata_drive <= $urandom;
     waited = 0;
     do begin
       @(posedge cfg_clk);
@@ -513,24 +536,24 @@ module gtr_tb;
       for (int i = 0; i < STREAMS; i++) begin
         case (traffic_mode[i])
           1: begin
-            smp_valid[i] <= 1'b1;
-            smp_data[i] <= {1'b0, 2'(traffic_track[i]), 10'($urandom)};
+            smp_valid_drive[i] <= 1'b1;
+            smp_data_drive[i] <= {1'b0, 2'(traffic_track[i]), 10'($urandom)};
             traffic_track[i] <= (traffic_track[i] + 1) % 4;
           end
           2: begin
-            smp_valid[i] <= 1'($urandom);
-            smp_data[i] <= 13'($urandom);
+            smp_valid_drive[i] <= 1'($urandom);
+            smp_data_drive[i] <= 13'($urandom);
           end
           3: begin
-            smp_valid[i] <= 1'b1;
-            smp_data[i] <= {1'b0, 2'd1, 10'($urandom)};
+            smp_valid_drive[i] <= 1'b1;
+            smp_data_drive[i] <= {1'b0, 2'd1, 10'($urandom)};
           end
           default: begin
-            smp_valid[i] <= 1'b0;
-            smp_data[i] <= '0;
+            smp_valid_drive[i] <= 1'b0;
+            smp_data_drive[i] <= '0;
           end
         endcase
-        det_ready[i] <= ready_random ? 1'($urandom) : traffic_ready[i];
+        det_ready_drive[i] <= ready_random ? 1'($urandom) : traffic_ready[i];
       end
     end
   end
@@ -538,12 +561,12 @@ module gtr_tb;
   task automatic traffic_stop();
     @(posedge clk);
     traffic_on = 1'b0;
-    smp_valid <= '0;
-    det_ready <= '1;
+    smp_valid_drive <= '0;
+    det_ready_drive <= '1;
     for (int i = 0; i < STREAMS; i++) begin
       traffic_mode[i] = 0;
       traffic_track[i] = 0;
-      smp_data[i] <= '0;
+      smp_data_drive[i] <= '0;
     end
     ready_random = 1'b0;
     traffic_ready = '1;
@@ -625,10 +648,11 @@ module gtr_tb;
   endtask
 
   // Stimulus cycle 0 is a cycle in which the frame counter reads 0. The counter reads 0 in the cycle after
-  // the second edge that samples rst_n high, and every fourth cycle after it.
+  // the second edge that samples rst_n high, and every fourth cycle after it. The edge count is read at the
+  // falling edge, where it has settled, and cycle 0 is the cycle in progress.
   task automatic wait_frame_start();
     do begin
-      @(posedge clk);
+      @(negedge clk);
     end while (!rst_n || edges_high < 2 || (edges_high - 2) % 4 != 0);
   endtask
 
@@ -646,11 +670,11 @@ module gtr_tb;
         @(posedge clk);
       end
       if (n < length) begin
-        det_ready <= stimulus[n][135:128];
+        det_ready_drive <= stimulus[n][135:128];
         for (int i = 0; i < STREAMS; i++) begin
           lane = stimulus[n][16 * i +: 16];
-          smp_valid[i] <= lane[15];
-          smp_data[i] <= lane[12:0];
+          smp_valid_drive[i] <= lane[15];
+          smp_data_drive[i] <= lane[12:0];
           if (lane[15]) begin
             track = int'(lane[11:10]);
             if (track == expected_track[i]) begin
@@ -669,13 +693,13 @@ module gtr_tb;
           end
         end
       end else begin
-        det_ready <= '1;
-        smp_valid <= '0;
+        det_ready_drive <= '1;
+        smp_valid_drive <= '0;
       end
     end
     @(posedge clk);
-    det_ready <= '1;
-    smp_valid <= '0;
+    det_ready_drive <= '1;
+    smp_valid_drive <= '0;
   endtask
 
   // register polling during a case
@@ -1152,15 +1176,15 @@ module gtr_tb;
     end
     repeat (20) begin
       @(posedge cfg_clk);
-      cfg_req <= 1'($urandom);
-      cfg_we <= 1'($urandom);
-      cfg_addr <= 8'($urandom);
-      cfg_wdata <= $urandom;
+      cfg_req_drive <= 1'($urandom);
+      cfg_we_drive <= 1'($urandom);
+      cfg_addr_drive <= 8'($urandom);
+      cfg_wdata_drive <= $urandom;
     end
     // A transfer that the random requests left open may still land after a reset, so the port idles
     // first and the reset then starts from a quiet port.
     @(posedge cfg_clk);
-    cfg_req <= 1'b0;
+    cfg_req_drive <= 1'b0;
     repeat (16) @(posedge cfg_clk);
 
     // both resets together at their minimum length, with inputs still random
@@ -1331,9 +1355,9 @@ module gtr_tb;
       cfg_reset(6);
       begin
         repeat (2) @(posedge cfg_clk);
-        cfg_req <= 1'b1;
-        cfg_we <= 1'b0;
-        cfg_addr <= ADDRESS_ID;
+        cfg_req_drive <= 1'b1;
+        cfg_we_drive <= 1'b0;
+        cfg_addr_drive <= ADDRESS_ID;
         @(posedge cfg_rst_n);
       end
     join
@@ -1346,7 +1370,7 @@ module gtr_tb;
     if (cfg_ack !== 1'b1 || cfg_rdata !== ID_VALUE) begin
       fail($sformatf("a request held through a configuration reset: cfg_ack %b, cfg_rdata %h", cfg_ack, cfg_rdata));
     end
-    cfg_req <= 1'b0;
+    cfg_req_drive <= 1'b0;
     repeat (40) begin
       @(posedge cfg_clk);
       if (!cfg_ack) begin
@@ -1376,15 +1400,15 @@ module gtr_tb;
     // transfer length
     full_reset();
     @(posedge cfg_clk);
-    cfg_req <= 1'b1;
-    cfg_we <= 1'b0;
-    cfg_addr <= ADDRESS_ID;
+    cfg_req_drive <= 1'b1;
+    cfg_we_drive <= 1'b0;
+    cfg_addr_drive <= ADDRESS_ID;
     rise = 0;
     do begin
       @(posedge cfg_clk);
       rise++;
     end while (!cfg_ack && rise < 100);
-    cfg_req <= 1'b0;
+    cfg_req_drive <= 1'b0;
     fall = rise;
     do begin
       @(posedge cfg_clk);
