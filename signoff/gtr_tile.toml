@@ -37,3 +37,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# the top's SRAM wrapper stands among the bench's files, so the bench builds with the macro's model
+[[macro]]
+name = "fakeram_256x64"
