@@ -1134,10 +1134,10 @@ module gtr_tb;
   // Replays the first cycles of the workload after a reset. Any state left by the reset shows up as a
   // word that differs from the model. With interrupted set the caller resets the core during the replay,
   // which then only makes traffic and is not compared.
-  task automatic replay_workload(input int cycles, input bit interrupted);
+  task automatic replay_workload(input int cycles, input bit interrupted, input string name = "workload");
     int emitted;
     int words;
-    load_case("workload");
+    load_case(name);
     write_case_config();
     start_running();
     clear_received();
@@ -1221,7 +1221,8 @@ module gtr_tb;
       end
     join
     check_defaults("after a core reset in mid-traffic");
-    replay_workload(480, 1'b0);
+    // the weights case coasts from its start, so the reset of the loop and detector state shows too
+    replay_workload(480, 1'b0, "weights");
     $display("resets: core reset at stimulus cycle %0d: done", at);
 
     // A longer core reset with the buffers partly full: ready is held low, then random, and the inputs
@@ -1294,7 +1295,7 @@ module gtr_tb;
       end
     join
     check_defaults("after both resets in mid-traffic");
-    replay_workload(480, 1'b0);
+    replay_workload(480, 1'b0, "weights");
     $display("resets: both resets at stimulus cycle %0d: done", at);
   endtask
 

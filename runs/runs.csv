@@ -1,0 +1,8 @@
+run,commit,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+tile-place-0,uncommitted,gtr_tile,5_2_place,-653.1,-171016.9,-9.1,,,16406,,first RTL at TAPS 12; reliability and loop stages too long
+tile-place-1,uncommitted,gtr_tile,5_2_place,29.6,0.0,-8.0,,,15364,,RTL restructured (P1 P9 P11); TAPS 12
+tile-place-2,b073d4f,gtr_tile,5_2_place,28.0,0.0,-9.7,,,15478,2061,TAPS 16; ideal clocks; hold repaired after the tree
+top-place-0,b073d4f,gtr_top,5_1_global,-71.6,,-9.2,,,,,loop filter path before setup repair
+top-place-1,b073d4f,gtr_top,5_2_place,-13.6,-13.6,-9.2,,,29908,2998,setup repair at placement; one normalizer endpoint
+tile-route-1,uncommitted,gtr_tile,6_cts,13.7,0.0,10.5,,,16581,,clock tree; hold at FF +10.5 after repair
+tile-route-1,uncommitted,gtr_tile,7_1_global_route,3.6,0.0,12.0,,,16625,,global route; estimated parasitics
