@@ -1,12 +1,22 @@
 # Implementation flow: make targets for gtr_tile and gtr_top, included from the top Makefile
 
 FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
+KLAYOUT ?= klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 YOSYS ?= yosys
 GTR_TILE_JSON ?= designs/gtr_tile.json
 GTR_TOP_JSON ?= designs/gtr_top.json
 
 flow_time = /usr/bin/time -f 'elapsed %e s, peak %M kB'
+# LEF and GDS of the cells, and of the hardened blocks at the top
+flow_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(if $(filter gtr_top,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_LEF))
+flow_gds = $(foreach flavor,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+  $(if $(filter gtr_top,$(1)),build/gtr_tile/6_final.gds)
+
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 .PHONY: flow-force
@@ -25,7 +35,7 @@ endef
 define flow_run_openroad
 	@mkdir -p build/$(1)/logs
 	@echo "$(1): $(2)"
-	@DESIGN=$(1) $(flow_time) $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit \
+	@DESIGN=$(1) $(flow_time) $(OPENROAD) -threads $(or $(4),$(FLOW_THREADS)) -no_init -no_splash -exit \
 	  flow/scripts/$(3).tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
 	@tail -1 build/$(1)/logs/$(2).log
 endef
@@ -38,7 +48,37 @@ define flow_run_openroad_corner
 	@tail -1 build/$(1)/logs/$(2).log
 endef
 
-# Stages of one block; $(1) block, $(2) design JSON, $(3) inputs from other blocks
+# The final stage and the GDS of an ECO's database; $(1) block, $(2) eco or vt, $(3) and $(4) as
+# in flow_block's $(4) and $(5)
+flow_eco_input = $(if $(filter vt,$(1)),vt_recovery,eco)
+define flow_eco_final
+build/$(1)/$(2)/6_final.odb build/$(1)/$(2)/6_final.def &: build/$(1)/eco/$(call flow_eco_input,$(2)).odb \
+  flow/scripts/final.tcl
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(2) final"
+	@DESIGN=$(1) FINAL_INPUT=$$< FINAL_DIR=build/$(1)/$(2) $(flow_time) $(OPENROAD) -threads $(FLOW_THREADS) \
+	  -no_init -no_splash -exit flow/scripts/final.tcl > build/$(1)/logs/$(2)_final.log 2>&1 || \
+	  { tail -20 build/$(1)/logs/$(2)_final.log; exit 1; }
+	@tail -1 build/$(1)/logs/$(2)_final.log
+
+build/$(1)/$(2)/6_final.gds: build/$(1)/$(2)/6_final.def flow/scripts/stream.py $(3)
+	$$(call flow_stream,$(1),$$<,$$@,$(4),$(2)_gds)
+endef
+
+# KLayout stream of a DEF; $(1) block, $(2) DEF, $(3) GDS, $(4) black boxes, $(5) log name
+define flow_stream
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(5)"
+	@$(flow_time) $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(2) \
+	  -rd lef_files="$(call flow_lefs,$(1))" -rd gds_files="$(call flow_gds,$(1))" \
+	  -rd black_boxes="$(4)" -rd out_file=$(3).tmp -r flow/scripts/stream.py \
+	  > build/$(1)/logs/$(5).log 2>&1 || { tail -20 build/$(1)/logs/$(5).log; exit 1; }
+	@mv $(3).tmp $(3)
+	@tail -2 build/$(1)/logs/$(5).log
+endef
+
+# Stages of one block; $(1) block, $(2) design JSON, $(3) inputs from other blocks, $(4) GDS of
+# hardened blocks, $(5) cells without layout
 define flow_block
 $(1)_settings := flow/scripts/common.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
   $(wildcard constraints/$(1)/*.sdc) $(3)
@@ -74,38 +114,102 @@ build/$(1)/5_2_place.sum: build/$(1)/5_1_global.odb flow-force
 	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/place.tcl
 build/$(1)/5_2_place.odb: build/$(1)/5_2_place.sum
 	$$(call flow_run_openroad,$(1),5_2_place,place)
+
+build/$(1)/6_cts.sum: build/$(1)/5_2_place.odb flow-force
+	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/cts.tcl
+build/$(1)/6_cts.odb: build/$(1)/6_cts.sum
+	$$(call flow_run_openroad,$(1),6_cts,cts)
+
+build/$(1)/7_1_global_route.sum: build/$(1)/6_cts.odb flow-force
+	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/global_route.tcl
+build/$(1)/7_1_global_route.odb: build/$(1)/7_1_global_route.sum
+	$$(call flow_run_openroad,$(1),7_1_global_route,global_route)
+
+build/$(1)/7_2_route.sum: build/$(1)/7_1_global_route.odb flow-force
+	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/detail_route.tcl
+build/$(1)/7_2_route.odb: build/$(1)/7_2_route.sum
+	$$(call flow_run_openroad,$(1),7_2_route,detail_route,$(ROUTE_THREADS))
+
+# The final stage writes the database under the name that sign-off reads.
+build/$(1)/8_final.sum: build/$(1)/7_2_route.odb flow-force
+	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/final.tcl
+build/$(1)/6_final.odb build/$(1)/6_final.def &: build/$(1)/8_final.sum
+	$$(call flow_run_openroad,$(1),8_final,final)
+
+build/$(1)/6_final.gds: build/$(1)/6_final.def flow/scripts/stream.py $(4)
+	$$(call flow_stream,$(1),$$<,$$@,$(5),8_gds)
+
+# ECO rounds on the routed database, each finished by the final stage in a folder of its own:
+# a timing round (eco) and the Vt recovery (vt)
+build/$(1)/eco/eco.sum: build/$(1)/6_final.odb flow-force
+	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/eco.tcl flow/$(1)/eco.tcl
+build/$(1)/eco/eco.odb: build/$(1)/eco/eco.sum
+	$$(call flow_run_openroad,$(1),eco,eco,$(ROUTE_THREADS))
+build/$(1)/vt/vt.sum: build/$(1)/6_final.odb flow-force
+	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/vt_recovery.tcl flow/$(1)/eco.tcl
+build/$(1)/eco/vt_recovery.odb: build/$(1)/vt/vt.sum
+	$$(call flow_run_openroad,$(1),vt_recovery,vt_recovery)
+
+$(foreach variant,eco vt,$(eval $(call flow_eco_final,$(1),$(variant),$(4),$(5))))
+
+runs/pictures/$(1).png: build/$(1)/6_final.gds flow/scripts/picture.py
+	@mkdir -p runs/pictures
+	@$(KLAYOUT) -zz -rd gds_file=$$< -rd out_file=$$@ -r flow/scripts/picture.py \
+	  > build/$(1)/logs/8_picture.log 2>&1 || { tail -20 build/$(1)/logs/8_picture.log; exit 1; }
+	@tail -1 build/$(1)/logs/8_picture.log
 endef
 
-# Abstract views of the placed tile, one session for each corner
-TILE_VIEWS := build/gtr_tile/gtr_tile.lef $(foreach corner,SS TT FF,build/gtr_tile/gtr_tile_$(corner).lib)
+# Views of the routed tile, one session for each corner
+TILE_LEF := build/gtr_tile/views/gtr_tile.lef
+TILE_VIEWS := $(TILE_LEF) $(foreach corner,SS TT FF,build/gtr_tile/views/gtr_tile_$(corner).lib)
 
-$(eval $(call flow_block,gtr_tile,$(GTR_TILE_JSON),))
-$(eval $(call flow_block,gtr_top,$(GTR_TOP_JSON),$(TILE_VIEWS)))
+$(eval $(call flow_block,gtr_tile,$(GTR_TILE_JSON),,,))
+$(eval $(call flow_block,gtr_top,$(GTR_TOP_JSON),$(TILE_VIEWS),build/gtr_tile/6_final.gds,fakeram_256x64))
 
-build/gtr_tile/6_abstract.sum: build/gtr_tile/5_2_place.odb flow-force
+build/gtr_tile/9_views.sum: build/gtr_tile/6_final.odb flow-force
 	@flow/scripts/hash_inputs.sh $@ $< $(gtr_tile_settings) flow/scripts/abstract.tcl
-$(TILE_VIEWS) &: build/gtr_tile/6_abstract.sum
-	$(call flow_run_openroad_corner,gtr_tile,6_abstract_SS,abstract,SS)
-	$(call flow_run_openroad_corner,gtr_tile,6_abstract_TT,abstract,TT)
-	$(call flow_run_openroad_corner,gtr_tile,6_abstract_FF,abstract,FF)
+$(TILE_VIEWS) &: build/gtr_tile/9_views.sum
+	$(call flow_run_openroad_corner,gtr_tile,9_views_SS,abstract,SS)
+	$(call flow_run_openroad_corner,gtr_tile,9_views_TT,abstract,TT)
+	$(call flow_run_openroad_corner,gtr_tile,9_views_FF,abstract,FF)
 
 # Stage targets
-.PHONY: tile-synth tile-floorplan tile-power tile-scan tile-global tile-place tile-abstract
+.PHONY: tile-synth tile-floorplan tile-power tile-scan tile-global tile-place tile-cts tile-groute \
+  tile-route tile-final tile-gds tile-picture tile-abstract tile-views tile-eco tile-vt
 tile-synth: build/gtr_tile/1_synth.v
 tile-floorplan: build/gtr_tile/2_floorplan.odb
 tile-power: build/gtr_tile/3_power.odb
 tile-scan: build/gtr_tile/4_scan.odb
 tile-global: build/gtr_tile/5_1_global.odb
 tile-place: build/gtr_tile/5_2_place.odb
+tile-cts: build/gtr_tile/6_cts.odb
+tile-groute: build/gtr_tile/7_1_global_route.odb
+tile-route: build/gtr_tile/7_2_route.odb
+tile-final: build/gtr_tile/6_final.odb
+tile-gds: build/gtr_tile/6_final.gds
+tile-picture: runs/pictures/gtr_tile.png
 tile-abstract: $(TILE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-power top-scan top-global top-place
+tile-views: $(TILE_VIEWS)
+tile-eco: build/gtr_tile/eco/6_final.gds
+tile-vt: build/gtr_tile/vt/6_final.gds
+
+.PHONY: top-synth top-floorplan top-power top-scan top-global top-place top-cts top-groute \
+  top-route top-final top-gds top-picture top-eco top-vt
 top-synth: build/gtr_top/1_synth.v
 top-floorplan: build/gtr_top/2_floorplan.odb
 top-power: build/gtr_top/3_power.odb
 top-scan: build/gtr_top/4_scan.odb
 top-global: build/gtr_top/5_1_global.odb
 top-place: build/gtr_top/5_2_place.odb
+top-cts: build/gtr_top/6_cts.odb
+top-groute: build/gtr_top/7_1_global_route.odb
+top-route: build/gtr_top/7_2_route.odb
+top-final: build/gtr_top/6_final.odb
+top-gds: build/gtr_top/6_final.gds
+top-picture: runs/pictures/gtr_top.png
+top-eco: build/gtr_top/eco/6_final.gds
+top-vt: build/gtr_top/vt/6_final.gds
 
 .DELETE_ON_ERROR:
 

@@ -33,3 +33,16 @@ set sdc_abstract constraints/gtr_tile/abstract.sdc
 # placement
 set place_density 0.70
 set setup_margin_ps 30
+
+# clock tree and repair after it; the hold margin covers the 4 to 6 ps by which flat timing
+# reads hold inside the tile worse than the tile alone
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_setup_margin_ps 10
+set hold_margin_ps 12
+
+# global and detailed route
+set min_clock_routing_layer M4
+set global_route_adjustments {M2-M6 0.25}
+set detailed_route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

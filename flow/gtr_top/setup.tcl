@@ -6,7 +6,7 @@ set black_boxes {gtr_tile}
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set macro_views [dict create \
   fakeram_256x64 [dict create lef $kit_dir/lef/fakeram_256x64.lef lib $kit_dir/lib/NLDM/fakeram_256x64.lib] \
-  gtr_tile [dict create lef build/gtr_tile/gtr_tile.lef lib build/gtr_tile/gtr_tile_CORNER.lib]]
+  gtr_tile [dict create lef build/gtr_tile/views/gtr_tile.lef lib build/gtr_tile/views/gtr_tile_CORNER.lib]]
 
 # synthesis
 set clock_port clk
@@ -40,3 +40,15 @@ set sdc_flow constraints/gtr_top/flow.sdc
 # placement
 set place_density 0.60
 set setup_margin_ps 30
+
+# clock tree and repair after it
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_setup_margin_ps 10
+set hold_margin_ps 6
+
+# global and detailed route
+set min_clock_routing_layer M4
+set global_route_adjustments {M2-M7 0.25}
+set detailed_route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,18 +1,21 @@
-# Stage 6: abstract views of the placed block, one corner for each session
+# Views of the routed block: Liberty for one corner in each session, and the LEF
 # With several corners loaded, every view would get the slow clock-to-output.
 
 source flow/scripts/common.tcl
 set corner $::env(VIEW_CORNER)
+set view_dir $build_dir/views
+file mkdir $view_dir
 
-read_db $build_dir/5_2_place.odb
+read_db $build_dir/6_final.odb
 read_libraries $corner
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
 read_constraints $sdc_abstract
 source $platform_dir/setRC.tcl
-source flow/$design/clock.tcl
-estimate_parasitics -placement
+read_spef $build_dir/6_final_$corner.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib.tmp
-file rename -force $build_dir/${design}_$corner.lib.tmp $build_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib.tmp
+file rename -force $view_dir/${design}_$corner.lib.tmp $view_dir/${design}_$corner.lib
 
 # The block owns every routing layer up to its top one, so the LEF blocks them all, the ones
 # that still carry no wire too. A layer with pins on the east edge keeps a window around each
@@ -54,6 +57,6 @@ if {$corner eq "SS"} {
       odb::dbObstruction_create $block $layer $strip $low [$die xMax] [$die yMax]
     }
   }
-  write_abstract_lef -bloat_factor 0 $build_dir/$design.lef.tmp
-  file rename -force $build_dir/$design.lef.tmp $build_dir/$design.lef
+  write_abstract_lef -bloat_factor 0 $view_dir/$design.lef.tmp
+  file rename -force $view_dir/$design.lef.tmp $view_dir/$design.lef
 }

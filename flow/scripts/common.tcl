@@ -62,11 +62,37 @@ proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL* SDFHx4_*}
 }
 
-proc load_stage {db} {
+# Slow and fast corners for the stages from the clock tree on, so that setup and hold are
+# repaired together.
+set repair_corners {SS FF}
+
+# The fast RVT library has arcs on XOR, XNOR and HA cells that the slow one lacks, which
+# OpenSTA reports for each cell and ignores.
+proc read_corner_libraries {corners} {
+  suppress_message STA 1212
+  suppress_message STA 1111
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Once the tree is built, the SDC's port budgets count from the mean clock arrival, so the
+# clock is propagated before the SDC is read.
+proc load_stage {db {corners {}}} {
   global timing_corner platform_dir sdc_flow
   read_db $db
-  read_libraries $timing_corner
+  if {[llength $corners]} {
+    read_corner_libraries $corners
+  } else {
+    read_libraries $timing_corner
+  }
   set_flow_dont_use
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   read_constraints $sdc_flow
   source $platform_dir/setRC.tcl
   source flow/$::design/clock.tcl
@@ -104,6 +130,14 @@ proc report_stage {name} {
   puts $handle "wns_ps [format %.1f [sta::worst_slack -max]]"
   puts $handle "tns_ps [format %.1f [sta::total_negative_slack -max]]"
   puts $handle "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+  puts $handle "hold_tns_ps [format %.1f [sta::total_negative_slack -min]]"
+  set corners [sta::scenes]
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      puts $handle "wns_${corner}_ps [format %.1f [sta::worst_slack -max -corner $corner]]"
+      puts $handle "hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min -corner $corner]]"
+    }
+  }
   puts $handle "cells $cells"
   puts $handle "utilization_pct [format %.1f [expr {100.0 * [core_utilization]}]]"
   set flavors {}

@@ -1,0 +1,56 @@
+# The project's own checks beside sign-off, included from the top Makefile
+# CHECK_STAGE is place (5_2_place.odb, estimated parasitics) or final (6_final.odb, extracted);
+# it follows the final databases once both levels have one, and each check names its stage.
+
+CHECK_STAGE ?= $(if $(and $(wildcard build/gtr_tile/6_final.odb),$(wildcard build/gtr_top/6_final.odb)),final,place)
+CHECK_THREADS ?= 4
+CHECK_RECOVERY ?= 0
+check_database = build/$(1)/$(if $(filter final,$(CHECK_STAGE)),6_final,5_2_place).odb
+check_views = build/checks/views/$(CHECK_STAGE)
+
+.PHONY: check-own check-scan check-flat check-vt check-ir check-clocks check-fails
+
+$(check_views)/%.info: flow-force
+	@mkdir -p $(check_views)
+	@test -f $(call check_database,$*) || { echo "FAIL views: missing $(call check_database,$*)"; exit 1; }
+	@DESIGN=$* DATABASE=$(call check_database,$*) STAGE=$(CHECK_STAGE) OUT=$(check_views)/$* \
+	  $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/write_views.tcl \
+	  > $(check_views)/$*.log 2>&1 || { tail -5 $(check_views)/$*.log; exit 1; }
+
+check-scan: $(check_views)/gtr_tile.info $(check_views)/gtr_top.info
+	@echo "scan shift on the $(CHECK_STAGE) netlists"
+	@python3 checks/scan_shift.py --level gtr_tile --views $(check_views) --out build/checks/scan/$(CHECK_STAGE)/gtr_tile
+	@python3 checks/scan_shift.py --level gtr_top --views $(check_views) --out build/checks/scan/$(CHECK_STAGE)/gtr_top
+
+check-flat: $(check_views)/gtr_tile.info $(check_views)/gtr_top.info
+	@python3 checks/flat_timing.py --views $(check_views) --out build/checks/flat/$(CHECK_STAGE) --threads $(CHECK_THREADS)
+
+# Reads the func sessions of check-flat
+check-clocks:
+	@python3 checks/clock_levels.py --flat build/checks/flat/$(CHECK_STAGE)
+
+check-vt:
+	@for design in gtr_tile gtr_top; do \
+	  DATABASE=$(call check_database,$$design) RECOVERY=$(CHECK_RECOVERY) $(OPENROAD) -no_init -no_splash -exit \
+	    checks/vt_mix.tcl 2>&1 | grep -E "^(PASS|FAIL|planted|Error)"; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+check-ir:
+	@python3 checks/ir_sum.py --tile build/signoff/gtr_tile/report.json --top build/signoff/gtr_top/report.json
+
+# Every check runs, and the target fails when one does.
+check-own:
+	@failed=0; for target in check-scan check-flat check-clocks check-vt check-ir; do \
+	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); done; \
+	  echo "own checks: $$failed failed"; test $$failed -eq 0
+
+# Each check on a planted bad input must fail.
+check-fails: $(check_views)/gtr_tile.info
+	@set -o pipefail; ! python3 checks/scan_shift.py --level gtr_tile --views $(check_views) --plant cut \
+	  --out build/checks/scan/plant | tail -1
+	@set -o pipefail; ! PLANT=drop_spef python3 checks/flat_timing.py --views $(check_views) --out build/checks/flat/plant \
+	  --threads $(CHECK_THREADS) | tail -1
+	@set -o pipefail; ! python3 checks/clock_levels.py --flat build/checks/flat/$(CHECK_STAGE) --plant 100 | tail -1
+	@set -o pipefail; ! DATABASE=$(call check_database,gtr_tile) PLANT=slvt_heavy $(OPENROAD) -no_init -no_splash -exit \
+	  checks/vt_mix.tcl | tail -1
+	@set -o pipefail; ! python3 checks/ir_sum.py --plant over | tail -1

@@ -1,0 +1,38 @@
+# Layout picture of a block's GDS (klayout -zz -r), with the platform's layer colours
+# Variables from -rd: gds_file, out_file; size in pixels, 800 unless given.
+import os
+
+import pya
+
+platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+width = int(globals().get("size", 800))
+
+view = pya.LayoutView()
+view.load_layout(gds_file, True)
+view.load_layer_props(os.path.join(platform_dir, "KLayout", "asap7.lyp"))
+view.max_hier()
+
+# Routing metals from M2 up; M1, the outlines and the device layers of the cells and fill
+# would cover the wiring.
+colours = {20: 0x3060ff, 30: 0xff4040, 40: 0x30c030, 50: 0xffa020, 60: 0xc050ff, 70: 0x20d0d0,
+           80: 0xe0e0e0, 90: 0xffff60}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    colour = colours.get(properties.source_layer) if properties.source_datatype == 0 else None
+    properties.visible = colour is not None
+    if colour is not None:
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 0
+    view.set_layer_properties(layer, properties)
+    layer.next()
+view.set_config("background-color", "#000000")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.zoom_fit()
+
+box = view.box()
+height = max(1, int(round(width * box.height() / box.width())))
+view.save_image(out_file, width, height)
+print(f"wrote {out_file}, {width} x {height} px")
