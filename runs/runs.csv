@@ -4,5 +4,7 @@ tile-place-1,uncommitted,gtr_tile,5_2_place,29.6,0.0,-8.0,,,15364,,RTL restructu
 tile-place-2,b073d4f,gtr_tile,5_2_place,28.0,0.0,-9.7,,,15478,2061,TAPS 16; ideal clocks; hold repaired after the tree
 top-place-0,b073d4f,gtr_top,5_1_global,-71.6,,-9.2,,,,,loop filter path before setup repair
 top-place-1,b073d4f,gtr_top,5_2_place,-13.6,-13.6,-9.2,,,29908,2998,setup repair at placement; one normalizer endpoint
-tile-route-1,uncommitted,gtr_tile,6_cts,13.7,0.0,10.5,,,16581,,clock tree; hold at FF +10.5 after repair
-tile-route-1,uncommitted,gtr_tile,7_1_global_route,3.6,0.0,12.0,,,16625,,global route; estimated parasitics
+tile-route-1,475bd0e,gtr_tile,6_cts,13.7,0.0,10.5,,,16581,,clock tree; hold at FF +10.5 after repair
+tile-route-1,475bd0e,gtr_tile,7_1_global_route,3.6,0.0,12.0,0,,16625,,global route; estimated parasitics
+tile-route-1,475bd0e,gtr_tile,7_2_route,28.8,0.0,34.0,0,0,15954,2360,detailed route; 0 router violations; figures from the flow's own extraction
+tile-route-1,475bd0e,gtr_tile,8_final,22.5,0.0,6.5,0,0,15954,2360,final at SS (setup) and FF (hold); signoff slack 30 of 30 passed; equiv and power fail

@@ -1,0 +1,57 @@
+Tile clock tree and routing
+===========================
+
+Run tile-route-1 in ``runs/runs.csv``: the placed tile of tile-place-2 through the clock tree,
+global and detailed routing, fill and GDS, and then a whole ``signoff run`` of the tile.
+
+Before repair the clock tree left the tile 22.4 ps short of setup at SS and 50.4 ps short of hold.
+Timing repair after the tree, with the SDC sourced again so that port budgets follow the tree,
+brought both back::
+
+    stage 6_cts_before_repair  wns_ps -22.4  hold_wns_ps -50.4
+    stage 6_cts                wns_ps 13.7   hold_wns_SS_ps 30.7  hold_wns_FF_ps 10.5
+
+Global routing had no overflow on any layer, and detailed routing ended with no violation::
+
+    M1 ... M6    Total Overflow 0
+    router violations: 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS SS (ps)
+     - hold FF (ps)
+     - cells
+     - utilization
+   * - clock tree
+     - +13.7
+     - +10.5
+     - 16,581
+     - 65.6%
+   * - global route
+     - +3.6
+     - +12.0
+     - 16,625
+     - 65.7%
+   * - final
+     - +22.5
+     - +6.5
+     - 15,954 logic cells, 2,360 um2
+     - 
+
+SLVT is 0.5% of the logic cells and RVT 6.0%.
+
+Sign-off of the routed tile passed placement, size, grid, LVS, crossings, parasitics, slack (30 of
+30 items), corners, routing, constrained, clocks, exceptions and sdc. It failed:
+
+- structure and electrical: each ``scan_out`` port keeps a second driver, the RTL's port buffer fed
+  by a tie cell, which the chain stitching leaves in place;
+- equiv: 3 of 52 outputs and 22 of 2458 registers differ from the synthesized netlist
+  (``err_sum[14]``, ``err_sum[15]``, ``err_weight[8]`` and ``filter.group_sum[0]``);
+- power and ir: the workload fails on the final netlist, as the equivalence failure predicts.
+
+The equivalence failure is a defect of the back end, not of the RTL, since the bench passes on the
+RTL. Its cause has not been found yet; the stages to examine first are the chain stitching and the
+repair steps after the tree, whose netlists can each be compared with the synthesized one. DRC,
+gate-level simulation and the RTL comparison had not finished when this record was written.

@@ -8,27 +8,30 @@ tiles (`gtr_tile`, four interleaved tracks each, with a 16-tap interpolating fil
 level (`gtr_top`) that holds the sample feeders, the weighted reduction and normalization, the
 global loop and eight 256x64 SRAM buffers for the detector streams.
 
-![gtr_tile after global routing](runs/pictures/gtr_tile.png)
+![gtr_tile, routed (run tile-route-1)](runs/pictures/gtr_tile.png)
 
-The design is **not signed off**. It has reached placement at both levels and routing of the tile;
-the open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The tile is routed and has had a whole sign-off run, which it
+fails on equivalence and on the power run (the final netlist differs from the synthesized one on a
+few registers), and on a scan-out port fault. The top is placed, not routed. Every open item is in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, tile | 941 ps, WNS >= 0 | +3.6 ps after global route (estimated parasitics) | 6b8c3f7, tile-route-1 |
-| core clock, setup at SS, top | 941 ps | -13.6 ps after placement | 6b8c3f7, top-place-1 |
-| hold at FF, tile | >= 0 | +12.0 ps after global route | 6b8c3f7, tile-route-1 |
-| throughput (bench) | >= 7.98 samples per cycle | 8.0 | 6b8c3f7, bench |
-| global loop latency (bench, ports) | <= 18 cycles | 16 | 6b8c3f7, bench |
-| tile size | 62% starting utilization | 62.1% at placement, 65.7% after the clock tree | 6b8c3f7, tile-route-1 |
-| tile cells | 46,000 ceiling | 16,625 after global route | 6b8c3f7, tile-route-1 |
-| top cells (own) | 32,000 ceiling | 20,530 synthesized, 29,908 placed | 6b8c3f7, top-place-1 |
-| SLVT share | <= 35% of cells | tile 0.5%, top 0.2% | 6b8c3f7, tile-route-1, top-place-1 |
-| channels between tiles | <= 10 um | 8.0 um | 6b8c3f7, top-place-1 |
+| core clock, setup at SS with 5% OCV, tile | 941 ps, WNS >= 0 | +22.5 ps routed (sign-off slack: 30 of 30 items pass) | 475bd0e, tile-route-1 |
+| core clock, setup at SS, top | 941 ps | -13.6 ps after placement | b073d4f, top-place-1 |
+| hold at FF, tile | >= 0 | +6.5 ps routed | 475bd0e, tile-route-1 |
+| throughput (bench) | >= 7.98 samples per cycle | 8.0 | 50da454, bench (CI) |
+| global loop latency (bench, ports) | <= 18 cycles | 16 | 50da454, bench (CI) |
+| tile size | 62% starting utilization | 62.1% at placement (b073d4f, tile-place-2), 65.7% after the clock tree | 475bd0e, tile-route-1 |
+| tile cells | 46,000 ceiling | 15,954 logic cells routed | 475bd0e, tile-route-1 |
+| top cells (own) | 32,000 ceiling | 20,530 synthesized, 29,908 placed | b073d4f, top-place-1 |
+| SLVT share | <= 35% of cells | tile 0.5% (475bd0e, tile-route-1), top 0.2% (b073d4f, top-place-1) |  |
+| channels between tiles | <= 10 um | 8.0 um | b073d4f, top-place-1 |
 | static IR drop | 0.5% tile, 2.0% top | not run yet | |
-| DRC, LVS, sign-off timing | SIGNOFF PASS | not run yet | |
+| sign-off, tile | SIGNOFF PASS | not passed: equiv, power, ir, structure, electrical fail; LVS, routing, slack pass | 475bd0e, tile-route-1 |
+| sign-off, top | SIGNOFF PASS | not run (not routed) | |
 | RVT after recovery | >= 32% of cells | recovery ECO not run | |
 
 Run names refer to `runs/runs.csv`, where each row names the commit it was built from. Figures
@@ -72,9 +75,14 @@ tile flow through global placement with its floorplan check (and that check's fa
 
 ## Open items
 
-- The top is 13.6 ps short of setup at placement on one normalizer path.
-- Clock trees, routing, GDS, sign-off runs, IR drop, flat timing and the Vt-recovery ECO are not
-  complete at both levels; `signoff/pending` lists every miss with its figure.
+- The routed tile's netlist differs from the synthesized one on 22 registers, so the workload
+  fails on it; the back-end step that changes them is not found yet.
+- The chain stitching leaves a second driver on every `scan_out` port at both levels.
+- The top is 13.6 ps short of setup at placement on one normalizer path, and is not routed.
+- IR drop, flat timing on routed views and the Vt-recovery ECO are not done; RTL freeze is not
+  declared. `signoff/pending` lists every miss with its figure.
+- Mutant survivors that still need directed tests are listed in the verification plan.
+- CI took about 50 minutes on a loaded machine, mostly the two mutant draws, against an aim of 20.
 - A track in the Mueller and Muller false lock at 0.5 UI keeps a weight of about 149 with the
   default threshold (8192); a threshold of 2048 removes it but slows acquisition from a cold start
   through the coast windows. The default stays at 8192, and the trade-off is in the specification.
