@@ -52,6 +52,17 @@ Sign-off of the routed tile passed placement, size, grid, LVS, crossings, parasi
 - power and ir: the workload fails on the final netlist, as the equivalence failure predicts.
 
 The equivalence failure is a defect of the back end, not of the RTL, since the bench passes on the
-RTL. Its cause has not been found yet; the stages to examine first are the chain stitching and the
-repair steps after the tree, whose netlists can each be compared with the synthesized one. DRC,
+RTL and the synthesized netlist. Running sign-off's equiv on each stage's database narrows it to
+the stage that places the cells and stitches the chains::
+
+    4_scan.odb       PASS  equiv  5 of 5 items passed
+    5_1_global.odb   FAIL  equiv  3 of 5 items passed (the same 3 outputs and 22 registers)
+    5_2_place.odb, 6_cts.odb, 7_2_route.odb: the same failure
+
+A comparison of the two databases pin by pin, following each input back through buffers to its
+driving cell, found no change of connection or of cell function apart from the buffers that
+placement removes and the scan wiring (scan inputs, scan enable tree, scan-out ports). The fault
+therefore lies in the scan wiring of that stage, most likely in how the last stage of a chain is
+joined to its ``scan_out`` port, which also leaves the second driver on each port. It is not
+fixed in this run. DRC,
 gate-level simulation and the RTL comparison had not finished when this record was written.
