@@ -64,5 +64,12 @@ driving cell, found no change of connection or of cell function apart from the b
 placement removes and the scan wiring (scan inputs, scan enable tree, scan-out ports). The fault
 therefore lies in the scan wiring of that stage, most likely in how the last stage of a chain is
 joined to its ``scan_out`` port, which also leaves the second driver on each port. It is not
-fixed in this run. DRC,
-gate-level simulation and the RTL comparison had not finished when this record was written.
+fixed in this run. The
+rest of the run then finished: DRC and mutants passed, the RTL comparison failed on the same
+registers, and gate-level simulation passed on the synthesized netlist and failed on the final one
+from every start, so the fault is the back end's::
+
+    PASS  drc          3 of 3 items passed
+    FAIL  rtl          3 of 52 outputs differ from the RTL: err_sum[14], err_sum[15], err_weight[8]
+    FAIL  gatesim      13 of 24 items passed
+    SIGNOFF FAIL gtr_tile (not signed off): 19 passed

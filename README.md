@@ -30,7 +30,7 @@ few registers), and on a scan-out port fault. The top is placed, not routed. Eve
 | SLVT share | <= 35% of cells | tile 0.5% (475bd0e, tile-route-1), top 0.2% (b073d4f, top-place-1) |  |
 | channels between tiles | <= 10 um | 8.0 um | b073d4f, top-place-1 |
 | static IR drop | 0.5% tile, 2.0% top | not run yet | |
-| sign-off, tile | SIGNOFF PASS | not passed: equiv, power, ir, structure, electrical fail; LVS, routing, slack pass | 475bd0e, tile-route-1 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass (DRC, LVS, routing, slack, clocks, mutants among them); equiv, rtl, gatesim on the final netlist, power, ir, structure, electrical and record fail | 475bd0e, tile-route-1 |
 | sign-off, top | SIGNOFF PASS | not run (not routed) | |
 | RVT after recovery | >= 32% of cells | recovery ECO not run | |
 
