@@ -85,29 +85,54 @@ proc connect_scan {from_iterm to_iterm} {
   $to_iterm connect $net
 }
 
-# A scan output port is tied low in the RTL: its tie cell goes, and the port moves to the last
-# stage's output net.
+# A scan output port is tied low in the RTL, through the output buffer that synthesis puts on
+# every port. The buffer stays on the port's net and takes the last stage's output in place of
+# the tie cell. Moving the port itself onto the last stage's net would leave the buffer driving a
+# net under the port's name, and the written netlist would then drive the port twice.
 proc connect_scan_out {from_iterm bterm} {
+  global vt_flavors
   set block [ord::get_db_block]
-  set old_net [$bterm getNet]
-  if {$old_net ne "NULL"} {
-    foreach iterm [$old_net getITerms] {
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $port_net
+  }
+  set driver [$port_net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+  } else {
+    if {$driver ne "NULL"} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_[lindex $vt_flavors 0]]
+    set buffer [odb::dbInst_create $block $master "[string map {[ _ ] {}} [$bterm getName]]_buffer"]
+    $buffer setLocation {*}[[$from_iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $port_net
+  }
+
+  # The tie cell and its net go once the buffer leaves them.
+  set input [$buffer findITerm A]
+  set tie_net [$input getNet]
+  $input disconnect
+  if {$tie_net ne "NULL"} {
+    foreach iterm [$tie_net getITerms] {
       set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
+      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
         odb::dbInst_destroy $inst
       }
     }
-    $bterm disconnect
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
+    if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
+      odb::dbNet_destroy $tie_net
     }
   }
+
   set net [$from_iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$bterm getName]]
+    set net [odb::dbNet_create $block "scan_[[$from_iterm getInst] getName]_[[$from_iterm getMTerm] getName]"]
     $from_iterm connect $net
   }
-  $bterm connect $net
+  $input connect $net
 }
 
 proc scan_in_net {bterm} {
