@@ -8,3 +8,7 @@ tile-route-1,475bd0e,gtr_tile,6_cts,13.7,0.0,10.5,,,16581,,clock tree; hold at F
 tile-route-1,475bd0e,gtr_tile,7_1_global_route,3.6,0.0,12.0,0,,16625,,global route; estimated parasitics
 tile-route-1,475bd0e,gtr_tile,7_2_route,28.8,0.0,34.0,0,0,15954,2360,detailed route; 0 router violations; figures from the flow's own extraction
 tile-route-1,475bd0e,gtr_tile,8_final,22.5,0.0,6.5,0,0,15954,2360,final at SS (setup) and FF (hold); signoff slack 30 of 30 passed; equiv and power fail
+tile-route-2,3e1b33c,gtr_tile,6_cts,13.7,0.0,10.5,,,16577,,scan_out buffer kept by the stitching; equiv passes from global placement on
+tile-route-2,3e1b33c,gtr_tile,7_1_global_route,3.6,0.0,12.0,0,,16620,,global route; estimated parasitics
+tile-route-2,3e1b33c,gtr_tile,7_2_route,28.8,0.0,34.0,0,0,15949,2360,detailed route; 0 router violations
+tile-route-2,3e1b33c,gtr_tile,8_final,22.0,0.0,6.5,0,0,15949,2360,final at SS (setup) and FF (hold); whole sign-off run passes but for record
