@@ -13,3 +13,6 @@ source constraints/gtr_top/ports.sdc
 # to every scan flop and tile gets ten core periods here. Sign-off holds it constant in both modes.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+# Toward the configuration domain it gets one configuration period, which takes the place of the
+# core-to-configuration crossing bound for this port.
+set_max_delay $config_period -from [get_ports scan_en] -to [get_clocks cfg_clk]

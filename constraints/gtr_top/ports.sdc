@@ -44,7 +44,8 @@ set_output_delay {*}$config -min 0 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # rst_n and cfg_rst_n are asynchronous at the pins and enter two-flop synchronizers, so they
-# keep a bound of one period of their own clock and no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# keep a bound and no hold check. The bound counts from the input delay, which stands on the
+# registers' mean clock arrival (about 500 ps at the core clock), so rst_n gets two core periods.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $config_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -63,8 +63,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Tiles: their M6 supply pins meet the M7 straps
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells gtr_tile -halo {0 0 0 0}
+# Tiles: their M6 supply pins meet the M7 straps. The halo keeps the core straps and their via
+# stacks a micron off the tiles' edges: a stack's M4 pad beside a tile pin on the same row of
+# tracks left the top's router no access point to that pin (DRT-0073).
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells gtr_tile -halo {1 1 1 1}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMs: M5 straps onto their M4 supply pins, tied to the M6 straps above

@@ -19,13 +19,16 @@ file rename -force $view_dir/${design}_$corner.lib.tmp $view_dir/${design}_$corn
 
 # The block owns every routing layer up to its top one, so the LEF blocks them all, the ones
 # that still carry no wire too. A layer with pins on the east edge keeps a window around each
-# pin, so that the router at the top can reach it. The obstructions stay in this session.
+# pin, so that the router at the top can reach it. The obstructions stay in this session. The
+# obstructions count as wide metal, which needs 72 nm to a minimum-width wire on M4, so a window
+# reaches 100 nm beyond its pin; at 50 nm the top's router found no access point (DRT-0073).
 if {$corner eq "SS"} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set die [$block getDieArea]
-  set margin [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+  set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
   set pins {}
+  set strips {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
@@ -44,6 +47,7 @@ if {$corner eq "SS"} {
     }
     set boxes [lsort -integer -index 1 [dict get $pins [$layer getName]]]
     set strip [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $margin}]
+    dict set strips [$layer getName] [expr {double($strip) / [$block getDbUnitsPerMicron]}]
     odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $strip [$die yMax]
     set low [$die yMin]
     foreach box $boxes {
@@ -58,5 +62,37 @@ if {$corner eq "SS"} {
     }
   }
   write_abstract_lef -bloat_factor 0 $view_dir/$design.lef.tmp
+
+  # The abstract also lists the block's own wires inside a pin window as obstructions. A wire that
+  # runs into its pin on the pin's layer then leaves the top's router no access point (DRT-0073),
+  # so such pieces go; each window holds only its pin's own net.
+  set dbu [$block getDbUnitsPerMicron]
+  set die_right [expr {double([$die xMax]) / $dbu}]
+  set handle [open $view_dir/$design.lef.tmp]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set layer ""
+  set obstructions 0
+  set removed 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstructions 1
+    } elseif {$obstructions && [regexp {^\s*END\s*$} $line]} {
+      set obstructions 0
+    }
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {$obstructions && [dict exists $strips $layer] &&
+        [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2] &&
+        $x1 >= [dict get $strips $layer] - 1e-4 && $x2 < $die_right - 1e-4} {
+      incr removed
+      continue
+    }
+    lappend kept $line
+  }
+  set handle [open $view_dir/$design.lef.tmp w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  puts "removed $removed wire pieces from the pin windows"
   file rename -force $view_dir/$design.lef.tmp $view_dir/$design.lef
 }

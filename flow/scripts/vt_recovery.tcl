@@ -64,10 +64,12 @@ proc timing_holds {start} {
 }
 
 # LVT cells off the clock network, by their worst setup slack at SS, most slack first
+set kept {}
 proc candidates {} {
-  global vt_candidate_slack_ps
+  global vt_candidate_slack_ps kept
   set ranked {}
   foreach inst [logic_cells] {
+    if {[dict exists $kept [get_full_name $inst]]} continue
     set master [get_property $inst ref_name]
     if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
     if {[string match ICG* $base] || [string match TIE* $base]} continue
@@ -99,33 +101,47 @@ set lvt_before [vt_share L]
 set slvt_before [vt_share SL]
 puts "before: RVT [format %.1f [expr {100 * $rvt_before}]]%, leakage at TT [format %.4f $leakage_before] mW"
 
-# Rounds of a batch each, from the cells with most slack. A batch that breaks timing is undone
-# and tried again in halves, down to single cells, which are then left at LVT.
+# A batch that breaks timing is undone and tried again in halves, down to single cells, which
+# are then left at LVT.
+proc try_swaps {swaps start} {
+  global kept
+  swap_all $swaps R
+  if {[timing_holds $start]} {
+    return [llength $swaps]
+  }
+  swap_all $swaps L
+  if {[llength $swaps] == 1} {
+    dict set kept [get_full_name [lindex $swaps 0 0]] 1
+    return 0
+  }
+  set half [expr {[llength $swaps] / 2}]
+  set count [try_swaps [lrange $swaps 0 [expr {$half - 1}]] $start]
+  incr count [try_swaps [lrange $swaps $half end] $start]
+  return $count
+}
+
+# Rounds of a batch each, from the cells with most slack; slacks are read again between rounds.
+set cells [llength [logic_cells]]
+set rvt_cells [expr {round($rvt_before * $cells)}]
 set swapped 0
-set batch $vt_batch_cells
-while {[vt_share R] < $rvt_target} {
+set round 0
+while {$rvt_cells < $rvt_target * $cells} {
   set ranked [candidates]
   if {![llength $ranked]} {
     puts "no LVT cell with more than $vt_candidate_slack_ps ps of slack is left"
     break
   }
-  set cells [llength [logic_cells]]
-  set needed [expr {int(ceil(($rvt_target - [vt_share R]) * $cells))}]
-  set swaps [lrange $ranked 0 [expr {min($batch, $needed) - 1}]]
-  swap_all $swaps R
-  if {[timing_holds $start]} {
-    incr swapped [llength $swaps]
-    set batch $vt_batch_cells
-    continue
+  set needed [expr {int(ceil($rvt_target * $cells - $rvt_cells))}]
+  set count [try_swaps [lrange $ranked 0 [expr {min($vt_batch_cells, $needed) - 1}]] $start]
+  incr swapped $count
+  incr rvt_cells $count
+  incr round
+  lassign [timing_figures] setup_ss hold_ss setup_ff hold_ff
+  puts "round $round: $count swapped, RVT [format %.1f [expr {100.0 * $rvt_cells / $cells}]]%,\
+    setup SS [format %.1f $setup_ss] ps, hold FF [format %.1f $hold_ff] ps"
+  if {$count == 0 && [llength $ranked] <= [dict size $kept]} {
+    break
   }
-  swap_all $swaps L
-  if {[llength $swaps] == 1} {
-    # The cell stays at LVT and out of later rounds.
-    set_dont_touch [lindex $swaps 0 0]
-    set batch $vt_batch_cells
-    continue
-  }
-  set batch [expr {max(1, [llength $swaps] / 2)}]
 }
 
 set finish [timing_figures]
@@ -133,6 +149,7 @@ set leakage_after [leakage_mw]
 set report [open $report_dir/vt_recovery.summary w]
 puts $report "stage vt_recovery"
 puts $report "swapped_cells $swapped"
+puts $report "kept_at_lvt [dict size $kept]"
 foreach {name value} [list rvt [vt_share R] lvt [vt_share L] slvt [vt_share SL]] before \
   [list $rvt_before $lvt_before $slvt_before] {
   puts $report "vt_${name}_pct_before [format %.1f [expr {100 * $before}]]"
@@ -150,5 +167,4 @@ puts [exec cat $report_dir/vt_recovery.summary]
 if {[vt_share R] < $rvt_target} {
   error "RVT reached only [format %.1f [expr {100 * [vt_share R]}]]% of the cells"
 }
-unset_dont_touch [get_cells *]
 write_db $eco_dir/vt_recovery.odb
