@@ -24,14 +24,19 @@ bench:
 # hand-off views and the whole sign-off, every level from a clean checkout
 views: build/gtr_tile/6_final.gds tile-views build/gtr_top/6_final.gds
 
-signoff: views
-	-$(SIGNOFF) run signoff/gtr_tile.toml --out build/signoff/gtr_tile
-	-$(SIGNOFF) run signoff/gtr_top.toml --out build/signoff/gtr_top
-	$(MAKE) check-own
+# Every run goes ahead when one fails, and the target fails at the end if any did.
+signoff_configs = gtr_tile gtr_top gtr_tile_vt gtr_top_vt
+
+signoff: views tile-vt top-vt
+	@failed=0; for config in $(signoff_configs); do \
+	  $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config || failed=$$((failed + 1)); done; \
+	  $(MAKE) --no-print-directory check-own CHECK_STAGE=final || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory check-vt CHECK_STAGE=final CHECK_RECOVERY=1 || failed=$$((failed + 1)); \
+	  echo "signoff: $$failed runs failed"; test $$failed -eq 0
 
 clean:
 	rm -rf build/gtr_tile build/gtr_top build/signoff
 
 # landing checks, as CI runs them
 ci:
-	bash scripts/ci.sh
+	PYTHON=$(PYTHON) bash scripts/ci.sh

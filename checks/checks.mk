@@ -31,7 +31,7 @@ check-clocks:
 
 check-vt:
 	@for design in gtr_tile gtr_top; do \
-	  DATABASE=$(call check_database,$$design) RECOVERY=$(CHECK_RECOVERY) $(OPENROAD) -no_init -no_splash -exit \
+	  DATABASE=$(if $(filter 1,$(CHECK_RECOVERY)),build/$$design/vt/6_final.odb,$(call check_database,$$design)) RECOVERY=$(CHECK_RECOVERY) $(OPENROAD) -no_init -no_splash -exit \
 	    checks/vt_mix.tcl 2>&1 | grep -E "^(PASS|FAIL|planted|Error)"; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
@@ -44,10 +44,13 @@ check-own:
 	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); done; \
 	  echo "own checks: $$failed failed"; test $$failed -eq 0
 
-# Each check on a planted bad input must fail.
+# Each check on a planted bad input must fail. The scan plants must fail for their own reason: a cut
+# chain, and a clock edge too soon after scan_en falls for the capture.
 check-fails: $(check_views)/gtr_tile.info
-	@set -o pipefail; ! python3 checks/scan_shift.py --level gtr_tile --views $(check_views) --plant cut \
-	  --out build/checks/scan/plant | tail -1
+	@python3 checks/scan_shift.py --level gtr_tile --views $(check_views) --plant cut \
+	  --out build/checks/scan/plant/cut | tail -1 | grep "^FAIL scan_shift: chain [0-9]* never follows its input"
+	@python3 checks/scan_shift.py --level gtr_tile --views $(check_views) --plant early \
+	  --out build/checks/scan/plant/early | tail -1 | grep "^FAIL scan_shift: scan_en rule: rising clock edge"
 	@set -o pipefail; ! PLANT=drop_spef python3 checks/flat_timing.py --views $(check_views) --out build/checks/flat/plant \
 	  --threads $(CHECK_THREADS) | tail -1
 	@set -o pipefail; ! python3 checks/clock_levels.py --flat build/checks/flat/$(CHECK_STAGE) --plant 100 | tail -1

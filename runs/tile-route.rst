@@ -73,3 +73,74 @@ from every start, so the fault is the back end's::
     FAIL  rtl          3 of 52 outputs differ from the RTL: err_sum[14], err_sum[15], err_weight[8]
     FAIL  gatesim      13 of 24 items passed
     SIGNOFF FAIL gtr_tile (not signed off): 19 passed
+
+Run tile-route-2
+----------------
+
+The stitching now leaves the RTL's output buffer on each ``scan_out`` port and feeds it from the
+chain's last stage, where it used to move the port onto the last stage's net. We did not trace how
+the old joining reached ``filter.group_sum[0]``. With the new one, equiv passes on the globally
+placed database and on the final one, and the rest of the flow is unchanged::
+
+    5_1_global.odb   PASS  equiv  5 of 5 items passed
+    6_final.odb      PASS  equiv  5 of 6 items passed (the sixth is the stale pending row)
+
+Every sign-off check of the tile then passed except record, which needs a run with ``--record``
+(IR drop 0.25% against 0.5%, 8.91 mW at TT on the workload, mutants 30 of 30 and 18 of 20 control,
+coverage passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS SS (ps)
+     - hold FF (ps)
+     - cells
+   * - clock tree
+     - +13.7
+     - +10.5
+     - 16,577
+   * - global route
+     - +3.6
+     - +12.0
+     - 16,620
+   * - final
+     - +22.0
+     - +6.5
+     - 15,949 logic cells, 2,360 um2
+
+The two control mutants that survive (reset of ``detector.decision_ring`` and of
+``filter.slip_direction``) are listed in the verification plan.
+
+Vt recovery of tile-route-2
+---------------------------
+
+``make tile-vt`` swaps LVT cells with at least 60 ps of setup slack for their RVT twins in batches
+of 400, and tries a batch that breaks timing again in halves. Three single cells stayed at LVT.
+The swap keeps every footprint and pin, so the routing is untouched and sign-off's frozen check
+passes on placement, logic, clock tree and pins (``signoff/gtr_tile_vt.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - RVT share of logic cells
+     - 6.0%
+     - 33.0%
+   * - LVT share
+     - 93.5%
+     - 66.5%
+   * - SLVT share
+     - 0.5%
+     - 0.5%
+   * - leakage at TT
+     - 0.0189 mW
+     - 0.0136 mW
+   * - setup at SS
+     - +22.0 ps
+     - +16.7 ps
+   * - hold at FF
+     - +6.5 ps
+     - +6.5 ps
