@@ -41,9 +41,16 @@ Scan
 Scan is full, with nine chains at the top (``scan_in[8:0]``, ``scan_out[8:0]``): eight core
 chains through the tiles and one configuration-domain chain. Chains keep to one clock domain.
 The ASAP7 scan flop has only an inverted output, so a chain inverts the pattern according to its
-length. Shift runs both clocks at 100 MHz with ``scan_en`` high. The flow times ``scan_en`` as a
-ten-cycle path at the core clock, so the tester must hold ``scan_en`` steady for at least ten core
-cycles before the first capture or shift edge after it changes.
+length. Shift runs both clocks at 100 MHz with ``scan_en`` high, and capture pulses them with
+``scan_en`` low.
+
+``scan_en`` is not timed as a single-cycle signal. The tester must change it only while both clocks
+are stopped, and must restart neither clock until at least ten core periods (9.41 ns) after the
+change. The flow gives the ``scan_en`` fan-out a ten-cycle multicycle path at the core clock on
+this basis, and sign-off holds ``scan_en`` constant in each mode, so nothing else times its
+changes. For example, a tester that stops the clocks low, changes ``scan_en`` and restarts 20 ns
+later meets the rule. The scan shift simulation drives ``scan_en`` this way and fails on any rising
+clock edge that comes too soon.
 
 Power
 -----
