@@ -139,6 +139,9 @@ order 0, 1, 2, 3 of the track field. A sample whose track field is not the expec
 discarded and sets the track-error status bit. A sample marked as an erasure is interpolated
 and buffered like any other, but gives its track zero weight and holds the track's loop.
 Samples are ignored while the run bit is clear and while the core is in reset.
+The core's copy of the run bit reaches the sample feeders and the tiles in the same cycle. A
+stream's first sample taken in is the one sent in the cycle in which that copy rises, and the
+two samples still in a feeder when it falls are dropped.
 
 Detector streams
 ----------------

@@ -43,6 +43,32 @@ drain cycles, and then reads FREQ, DROPS0 to DROPS7, WEIGHT_ZERO and STATUS.
 The model simulates from cycle 0 with the reset state, the written settings, and ``Ig`` and
 ``f`` (and so the tile frequency registers) at ``FREQ_INIT``.
 
+Most cases model a tape signal. Three are directed at settings and state that the others leave
+alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - settings
+     - what it exposes
+   * - ``limits``
+     - ``A`` 10, ``WS`` 3, ``COAST_LEN`` 4, ``REACQ_LEN`` 0
+     - With ``A`` above 8 the scaled average ``avg (2^A - 1)`` reaches bit 30 and its high bits
+       land inside the 22-bit average. ``WS`` 3 makes bit 3 of the average the weight's last
+       bit. Half the tracks are loud and coast through one-sample re-acquisition windows.
+   * - ``loop_limits``
+     - ``KP`` and ``KI`` 0, ``COAST_LEN`` 0, a tape faster than the step bound
+     - Loud tracks keep running on zero weight and drive their integrators into both bounds,
+       and the global integrator update is pushed past the positive bound.
+   * - ``restart``
+     - ``L`` 1, ``THRESHOLD`` 0, ``COAST_LEN`` 3, ``REACQ_LEN`` 2
+     - It is replayed after a reset. With ``L`` 1 the slicer threshold is 0, so the first sample
+       of a track, which interpolates to 0, is decided +1 and its phase error is the track's
+       previous sample, which must read 0 after the reset. Odd streams start with 12 erasures
+       and then lose their weight at once (``THRESHOLD`` 0), so their coast state machines must
+       start from RUN.
+
 Bench runs
 ----------
 
@@ -64,7 +90,8 @@ Bench runs
    * - ``defect``
      - a full-width defect with a velocity step, and the recovery
    * - ``saturation``
-     - the frequency word driven into its bound and back
+     - the frequency word driven into its bound and back; then a step 3 LSB above the negative
+       bound (see below), with every stream's words equal
    * - ``slips``
      - slips in both directions at least eight samples apart, and no slip for a phase dithering
        across a wrap
@@ -78,34 +105,179 @@ Bench runs
    * - ``resets``
      - each reset alone and both together, at the minimum lengths, from a random start, in
        mid-traffic and in every cycle of a register-port transfer; defaults and model-exact
-       replays after each reset
+       replays after each reset; a core reset while every buffer owes a marker, after a marker
+       group on every stream; the ``restart`` case after a reset that interrupts coasting
+       tracks (the ``weights`` case)
    * - ``registers``
-     - every register: defaults, read-back, writes while running, read-only and unlisted addresses
+     - every register: defaults, read-back, writes while running, read-only and unlisted
+       addresses; where a stream stops when the run bit falls; the ``limits`` and
+       ``loop_limits`` cases against the model
 
 Every run compares with the model wherever a case is used, and checks the final FREQ, DROPS,
 WEIGHT_ZERO and STATUS values. The four-state run (``tb/fourstate.sh``, Icarus) holds every control
 output of the top known after reset with no valid sample during reset; it fails with the reset
 shortened to zero cycles and with an unknown sample valid.
 
+Two checks need no model. For the run bit, every track is disabled and ``FREQ_INIT`` is 0, so
+every loop holds at phase 0 and the filter is a pure delay: a track's interpolated sample
+``n`` is its accepted sample ``n - 9``. The streams carry the low bits of the cycle in which
+they were sent, so the detector words list exactly which samples were taken in. The interface
+description gives the run bit's timing at the feeders and tiles, and the tile takes no sample
+while its copy is clear. A stream therefore starts with the sample
+sent in the cycle in which the bit rises, and it loses the two samples still in its feeder when
+the bit falls. Both writes to CTRL take the same path, so the bench times their requests and
+expects the last sample taken in to be the first plus the number of core cycles between the
+two requests, less 3. The stream then resumes at the track after the last one taken in, and
+STATUS.track_error must stay clear.
+
+For the step bound, every track is disabled, so the step is the frequency word alone. One
+sample per track at ``FREQ_INIT`` 2^19 - 6 leaves every phase 6 LSB below a filter phase
+boundary, and the tile keeps its phases while the run bit is clear. The run then resumes with
+``FREQ_INIT`` 3 above -2^21, so each sample moves the phase 3 LSB up across the boundary, where a
+step taken as -2^21 would keep it below. Every stream gets the same samples, so every stream
+must give the same words. This compares tiles with each other, so it finds a fault in one tile
+and not one shared by all eight.
+
 Mutants
 -------
 
-The mutant check passes its bars at both levels (the top's draw and the tile's draw). These
-survivors of the last draws are open, each needing a directed test:
+Each level has its own draw: the tile's draw mutates ``gtr_tile`` in all eight instances, and
+the top's draw mutates one instance at a time. The bars are 26 of 30 over all modules and
+14 of 20 in control logic. The figures below come from::
 
-- resets of pipeline and ring state that the replays after a reset do not expose, because the
-  pipeline refills before its first output is compared: the filter's occupied and slip bits
-  (``rtl/gtr_tile_filter.sv``), the detector's sample and decision rings
-  (``rtl/gtr_tile_detector.sv``), the coast state ring (``rtl/gtr_tile_loop.sv``) and the
-  buffer's owed-marker flag (``rtl/gtr_top_buffer.sv``), which needs a core reset while a marker
-  is owed;
-- a constant bit of the negative step bound (``rtl/gtr_tile_phase.sv``); only a step sum within
-  4 LSB below ``-2^21`` tells them apart;
-- the tile's run pin stuck at 1 (``rtl/gtr_tile_input.sv``), which needs samples offered while the
-  run bit is clear with traffic compared afterwards;
-- ``REACQ_LEN`` of 0 (``rtl/gtr_tile_loop.sv``), which no case programs;
-- a high bit of the scaled average and one bit of the average into the weight shift
-  (``rtl/gtr_tile_reliability.sv``), which need averaging shifts above 8 with large errors.
+    signoff run signoff/gtr_tile.toml --only bench,mutants -j 3 --out build/<name>/tile_mut
+    signoff run signoff/gtr_top.toml --only bench,mutants -j 3 --out build/<name>/top_mut
+
+and, after the changes, from the same commands with ``--only design,bench,mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all, before
+     - control, before
+     - all, after
+     - control, after
+   * - tile
+     - 27 of 30
+     - 14 of 20
+     - 30 of 30
+     - 18 of 20
+   * - top
+     - 27 of 30
+     - 14 of 20
+     - 30 of 30, or 28 of 30
+     - 19 of 20, or 16 of 20
+
+"Before" is the bench without the directed checks above, "after" the bench with them. Three
+runs of the top's draw with the new bench caught the same mutants. They differ only in the
+prover's analysis of the survivors, which ran out of memory (``yosys exited with -9``) in one of
+them while other jobs loaded the machine, so five mutants that the other two runs proved
+equivalent stayed survivors there. The survivors of the first runs, and what answers each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, number
+     - mutant
+     - answer
+   * - tile 11
+     - bit 3 of the average stuck at 0 into the weight shift (``gtr_tile_reliability.sv:92``)
+     - ``limits`` case, ``registers`` run
+   * - tile 24
+     - ``reacq_off`` stuck at 0, so ``REACQ_LEN`` 0 counts as 65536 (``gtr_tile_loop.sv:83``)
+     - ``limits`` case
+   * - tile 25
+     - bit 30 of the scaled average stuck at 1 (``gtr_tile_reliability.sv:51``)
+     - ``limits`` case
+   * - tile 92
+     - the tile's run pin register stuck at 1 (``gtr_tile_input.sv:57``)
+     - run bit check, ``registers`` run
+   * - tile 95, 97 and 112, top 101
+     - the coast state ring, and the detector's sample ring, lose their reset
+       (``gtr_tile_loop.sv:142``, ``gtr_tile_detector.sv:80``)
+     - ``restart`` replay after a reset of coasting traffic, ``resets`` run
+   * - top 19
+     - the negative step bound compared as -2^21 + 4 in tile 3 (``gtr_tile_phase.sv:56``)
+     - step bound check, ``saturation`` run
+   * - top 95
+     - ``group_marker`` of buffer 7 held at 0, so a marker group is written as one marker and
+       three data words (``gtr_top_buffer.sv:70``)
+     - marker groups on every stream, ``resets`` run
+   * - tile 94
+     - the detector's decision ring loses its reset (``gtr_tile_detector.sv:81``)
+     - none, see below
+   * - tile 106, top 99
+     - the filter's slip direction and occupied bits lose their reset (``gtr_tile_filter.sv:128``)
+     - none, see below
+   * - top 5, 90, 93, 100
+     - the reset write of the count, state, decision or window ring enabled in every cycle, or
+       its reset condition held at 1
+     - none, see below
+   * - top 16
+     - the tail register of output buffer 7 loads without a capture (``gtr_top_output.sv:27``)
+     - none, see below
+
+The others change no output. Tile 94 and 106 and top 99 stay survivors. The prover showed the
+rest equivalent in the runs of the top's draw that it finished:
+
+- Tile 94. The decision ring holds the previous decision ``a`` of each track. It is used only
+  in ``y(n) a(n-1)``, and the first sample of every track after a reset interpolates to 0,
+  because the delay line's fill count is reset and the window of the first sample lies wholly
+  before it (``b`` is 1 or 2 then). So a decision kept through a reset is always multiplied by 0,
+  and the ring then holds the first sample's own decision.
+- Tile 106 and top 99. The filter's side band shifts in every cycle of a reset, because every
+  clock gate's enable includes the reset, and P1 is cleared at the first reset edge. After six
+  reset cycles every side band stage holds 0, whether its own reset acts or not. The core reset
+  is at least 8 cycles long at the tile (the specification's minimum), so no reset that the
+  specification allows tells them apart. The prover takes any reset length, so it leaves them.
+- Top 5, 90, 93 and 100. Each ring's reset branch writes every entry, and in any cycle out of
+  reset the shift branch writes every entry too, after it. A reset write that also acts out of
+  reset is therefore always overwritten. The tile's draw proves the same change equivalent for
+  the window, saved, residual and decision rings.
+- Top 16. An extra load of the tail register happens only when the head holds a word, no word
+  leaves and the tail is empty. The tail is marked valid only by a capture in the same cycle,
+  which loads it again, so the extra value is never read.
+
+The step bound check compares tiles with each other. A fault shared by all eight tiles, as in
+the tile's draw, would need a model of a stop and a restart with a new ``FREQ_INIT``, which the
+model does not have.
+
+Coverage
+--------
+
+Coverage needs 90% of the RTL's lines and of its branches at each level, over all bench runs.
+The figures come from::
+
+    signoff run signoff/gtr_tile.toml --only coverage -j 3 --out build/<name>/tile_cov
+    signoff run signoff/gtr_top.toml --only coverage -j 3 --out build/<name>/top_cov
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines, before
+     - branches, before
+     - lines, after
+     - branches, after
+   * - tile
+     - 96.7% (354 of 366)
+     - 93.9% (108 of 115)
+     - 100% (362 of 362)
+     - 100% (111 of 111)
+   * - top
+     - 97.8% (667 of 682)
+     - 96.2% (204 of 212)
+     - 100% (678 of 678)
+     - 100% (208 of 208)
+
+Before the directed cases, nothing ran a track loop with ``COAST_LEN`` 0 on zero weight, or
+pushed a track integrator past its negative bound or the global integrator past its positive
+bound. (The saturation case reaches the global bound only from ``FREQ_INIT``.) ``loop_limits``
+now does all three. The coefficient table's arms for 10, 12 and 14 taps and its default
+are excluded in both sign-off configurations, because every tile is built with 16 taps and no
+input can select them. These four points were among the misses before, so the counts after
+leave them out of both the covered and the total figures.
 
 Not run yet: gate-level simulation of the synthesized and final netlists, and the scan shift
 simulation on the final netlists.

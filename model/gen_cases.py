@@ -751,6 +751,110 @@ def case_latency():
     return case, drain, result, frozen
 
 
+def case_limits():
+    """Settings at the ends of their ranges: a slow average with a fine weight shift, REACQ_LEN 0.
+
+    With A = 10 an average moves only on errors of 32 codes or more, so tiles 0 to 3 carry
+    moderate noise and keep their weight, while tiles 4 to 7 are loud enough to lose it and
+    cycle through coasting with one-sample re-acquisition windows.
+    """
+    epsilon = 0.003
+    samples = 500
+    writes = [(model.TRACK_LOOP, 0xB4), (model.GLOBAL_LOOP, TUNED_GLOBAL_LOOP),
+              (model.FREQ_INIT, freq_word(epsilon)), (model.RELIABILITY, 0x3A),
+              (model.COAST_REG, coast_word(4, 0))]
+    case = Case("limits", samples * 4, writes, 112)
+    tracks = case.tracks(samples, epsilon)
+    for number in range(32):
+        tracks[number].noise[:] = 45.0 if number < 16 else 250.0
+    case.fill_all([track.adc() for track in tracks])
+    drain, result = settle(case)
+
+    quiet = [entry for n in range(16) for entry in entries(result, n)]
+    averages = [entry[FIELD["avg"]] for entry in quiet if 0 < entry[FIELD["wt"]] < 255]
+    case.check(sum(1 for v in averages if v & 8) > 500, "weights that depend on bit 3 of the average")
+    loud = [entries(result, n) for n in range(16, 32)]
+    windows = sum(state_changes(track).get(("REACQ", "COAST"), 0) for track in loud)
+    case.check(windows > 200, "loud tracks restore their integrator after one-sample windows")
+    lengths = []
+    for track in loud:
+        run_length = 0
+        for entry in track:
+            if entry[FIELD["state"]] == model.REACQ:
+                run_length += 1
+            elif run_length:
+                lengths.append(run_length)
+                run_length = 0
+    case.check(lengths and max(lengths) == 1, "every re-acquisition window is one sample long")
+    return case, drain, result
+
+
+def case_loop_limits():
+    """Track loop shifts of 0 and COAST_LEN 0 on a tape faster than the step bound.
+
+    Loud tracks keep running on zero weight and drive their integrators into both bounds, quiet
+    tracks keep their weight, and the global integrator is pushed past the positive bound.
+    """
+    bound = model.BOUND
+    epsilon = 0.128
+    samples = 300
+    writes = [(model.TRACK_LOOP, 0x00), (model.GLOBAL_LOOP, TUNED_GLOBAL_LOOP),
+              (model.FREQ_INIT, bound + 4096), (model.COAST_REG, coast_word(0, 64))]
+    case = Case("loop_limits", samples * 4, writes, 114)
+    tracks = case.tracks(samples, epsilon)
+    for number in range(32):
+        if number % 2:
+            tracks[number].noise[:] = 250.0
+    case.fill_all([track.adc() for track in tracks])
+    drain, result = settle(case)
+
+    loud = [entry for n in range(1, 32, 2) for entry in entries(result, n)]
+    case.check(sum(1 for entry in loud if entry[FIELD["wt"]] == 0) > 1000, "loud tracks lose their weight")
+    case.check(all(entry[FIELD["state"]] == model.RUN for entry in loud), "no track leaves RUN with coasting off")
+    integrators = [entry[FIELD["I"]] for entry in loud]
+    case.check(bound in integrators and -bound in integrators, "integrators reach both bounds")
+    integrator = bound
+    pushed = 0
+    for update in result.updates:
+        pushed += integrator - ((update[1] << 8) >> case.settings.gki) > bound
+        integrator = update[2]
+    case.check(pushed >= 3, "the global integrator update goes past the positive bound")
+    return case, drain, result
+
+
+def case_restart():
+    """Replayed right after a core reset that interrupts coasting traffic.
+
+    The slicer level of 1 puts the threshold at 0, so the first sample of a track, which
+    interpolates to 0, is decided +1 and its phase error is the previous sample of the track.
+    After a reset that previous sample is 0, and the first phase error must be 0 too. Odd
+    streams start with erasures and then lose their weight at once (threshold 0), so their
+    coast state machines start from RUN on a zero weight.
+    """
+    epsilon = 0.003
+    samples = 240
+    erased = 12
+    writes = [(model.SLICE_LEVEL, 1), (model.THRESHOLD, 0), (model.TRACK_LOOP, 0x84),
+              (model.FREQ_INIT, freq_word(epsilon)), (model.COAST_REG, coast_word(3, 2))]
+    case = Case("restart", samples * 4, writes, 113)
+    tracks = case.tracks(samples, epsilon)
+    marks = [np.zeros(samples, dtype=int) for _ in range(32)]
+    for number in range(32):
+        if (number // 4) % 2:
+            marks[number][:erased] = 1
+    case.fill_all([track.adc() for track in tracks], erasures=marks)
+    drain, result = settle(case)
+
+    first = [entries(result, n)[0] for n in range(32) if (n // 4) % 2 == 0]
+    case.check(all(entry[FIELD["y"]] == 0 and entry[FIELD["a"]] == 1 for entry in first),
+               "the first sample of a live track is 0 and decided +1")
+    case.check(all(entry[FIELD["wt"]] > 0 for entry in first), "the first sample of a live track has weight")
+    late = [entries(result, n)[erased] for n in range(32) if (n // 4) % 2]
+    coasting = sum(1 for entry in late if entry[FIELD["wt"]] == 0 and entry[FIELD["state"]] == model.COAST)
+    case.check(coasting >= 12, "most first samples after the erasures have zero weight and start coasting")
+    return case, drain, result
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -764,6 +868,9 @@ CASE_BUILDERS = {
     "weights": case_weights,
     "track_errors": case_track_errors,
     "latency": case_latency,
+    "limits": case_limits,
+    "loop_limits": case_loop_limits,
+    "restart": case_restart,
 }
 
 

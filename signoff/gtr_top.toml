@@ -37,3 +37,10 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-flop synchronizer in their own domain"
+
+# The coefficient table holds the columns of every tap count that the plan accepts, but the tile
+# is built with TAPS = 16 alone, so coef() is never called with another count.
+[[coverage.exclude]]
+module = "gtr_coef_pkg"
+text = ["10: coef = COEF_10", "12: coef = COEF_12", "14: coef = COEF_14", "default: coef = 8'sd0"]
+reason = "TAPS is 16 in every instance, so no input selects the tables of 10, 12 or 14 taps or the default arm"

@@ -189,6 +189,12 @@ module gtr_tb;
     end
   end
 
+  real last_clk_rise = 0.0;
+
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+  end
+
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       cfg_edges_low <= cfg_edges_low + 1;
@@ -348,6 +354,9 @@ module gtr_tb;
   logic [31:0] last_cfg_rdata = '0;
   bit acknowledge_forbidden = 1'b0;
 
+  // core cycles counted when the port takes the latest request
+  longint request_cycle = 0;
+
   always @(posedge cfg_clk) begin
     if (cfg_edges_low >= 3) begin
       cfg_checks_armed <= 1'b1;
@@ -368,6 +377,9 @@ module gtr_tb;
       if ($isunknown(cfg_ack)) begin
         fail("cfg_ack is unknown");
       end
+    end
+    if (cfg_req === 1'b1 && last_cfg_req !== 1'b1) begin
+      request_cycle = core_cycle;
     end
     last_cfg_ack <= cfg_ack;
     last_cfg_req <= cfg_req;
@@ -524,12 +536,16 @@ module gtr_tb;
 
   // background traffic for the register and reset runs
   // Mode 0 is idle, 1 sends tracks in order, 2 sends anything, 3 sends only track 1 so every sample is
-  // discarded. Ready is held at the stream's level, or random when ready_random is set.
+  // discarded. Modes 4 (track 0 only) and 5 (tracks in order) send a stamp instead of a sample: the
+  // epoch bit and the low 9 bits of the cycle in which the bench drives it. Ready is held at the
+  // stream's level, or random when ready_random is set.
   bit traffic_on = 1'b0;
   int traffic_mode [STREAMS] = '{default: 0};
   logic [7:0] traffic_ready = '1;
   bit ready_random = 1'b0;
   int traffic_track [STREAMS] = '{default: 0};
+  bit traffic_epoch = 1'b0;
+  logic [1:0] stamped_track [512];
 
   always @(posedge clk) begin
     if (traffic_on) begin
@@ -547,6 +563,17 @@ module gtr_tb;
           3: begin
             smp_valid_drive[i] <= 1'b1;
             smp_data_drive[i] <= {1'b0, 2'd1, 10'($urandom)};
+          end
+          4: begin
+            smp_valid_drive[i] <= 1'b1;
+            smp_data_drive[i] <= {1'b0, 2'd0, traffic_epoch, 9'(core_cycle)};
+            stamped_track[9'(core_cycle)] <= 2'd0;
+          end
+          5: begin
+            smp_valid_drive[i] <= 1'b1;
+            smp_data_drive[i] <= {1'b0, 2'(traffic_track[i]), traffic_epoch, 9'(core_cycle)};
+            stamped_track[9'(core_cycle)] <= 2'(traffic_track[i]);
+            traffic_track[i] <= (traffic_track[i] + 1) % 4;
           end
           default: begin
             smp_valid_drive[i] <= 1'b0;
@@ -570,6 +597,7 @@ module gtr_tb;
     end
     ready_random = 1'b0;
     traffic_ready = '1;
+    traffic_epoch = 1'b0;
   endtask
 
   // case files
@@ -855,6 +883,7 @@ module gtr_tb;
           fail($sformatf("FREQ was not seen at plus or minus 2^21 and back (at the bound %0d, left it %0d)",
                          saturation_seen, saturation_left));
         end
+        check_step_band();
       end
       "slips": check_slips();
       "backpressure": check_backpressure(status);
@@ -868,6 +897,56 @@ module gtr_tb;
       "latency": check_latency();
       default: ;
     endcase
+  endtask
+
+  // Sends samples of the four tracks in turn from track 0, the same on every stream.
+  task automatic drive_same(input int count);
+    logic [9:0] value;
+    for (int n = 0; n < count; n++) begin
+      @(posedge clk);
+      value = 10'($urandom);
+      smp_valid_drive <= '1;
+      for (int i = 0; i < STREAMS; i++) begin
+        smp_data_drive[i] <= {1'b0, 2'(n % 4), value};
+      end
+    end
+    @(posedge clk);
+    smp_valid_drive <= '0;
+  endtask
+
+  // Steps 3 LSB above the negative bound. With every track disabled the step is FREQ_INIT alone: one sample
+  // per track at 2^19 - 6 leaves each phase just below a filter phase boundary, and after a stop the phases
+  // climb 3 LSB a sample across it. Every stream gets the same samples and must give the same words.
+  task automatic check_step_band();
+    arm_watchdog(40000);
+    full_reset();
+    register_write(ADDRESS_TRACK_ENABLE, 32'h0);
+    register_write(ADDRESS_FREQ_INIT, 32'h0007_FFFA);
+    start_running();
+    clear_received();
+    drive_same(4);
+    repeat (40) @(posedge clk);
+    register_write(ADDRESS_CTRL, 32'h0);
+    register_write(ADDRESS_FREQ_INIT, 32'(-STEP_LIMIT + 3));
+    start_running();
+    drive_same(4 * 80);
+    repeat (300) @(posedge clk);
+    if (received_count[0] < 40) begin
+      fail($sformatf("the step band run gave only %0d words", received_count[0]));
+    end
+    for (int i = 1; i < STREAMS; i++) begin
+      if (received_count[i] != received_count[0]) begin
+        fail($sformatf("step band: stream %0d gave %0d words, stream 0 %0d", i, received_count[i], received_count[0]));
+      end
+      for (int w = 0; w < received_count[i] && w < received_count[0] && w < WORD_DEPTH; w++) begin
+        if (received[i][w] !== received[0][w]) begin
+          fail($sformatf("step band: stream %0d word %0d differs from stream 0:\n  %s\n  %s", i, w,
+                         word_text(received[i][w]), word_text(received[0][w])));
+          break;
+        end
+      end
+    end
+    $display("saturation: steps 3 above the negative bound, %0d words on every stream: done", received_count[0]);
   endtask
 
   // slips: positions per track, counted in samples
@@ -1249,6 +1328,8 @@ module gtr_tb;
     core_reset(8);
     replay_workload(480, 1'b0);
     $display("resets: core reset with full buffers: done");
+    reset_with_marker_owed();
+    reset_while_coasting();
     check_both_resets_mid_traffic();
 
     // configuration reset alone in mid-traffic: the streams must not notice
@@ -1263,6 +1344,83 @@ module gtr_tb;
 
     requests_during_resets();
     sweep_transfer_resets();
+  endtask
+
+  // A core reset while a buffer owes a marker: the reset empties the buffer, so the first group after
+  // it is data, not a marker group.
+  task automatic reset_with_marker_owed();
+    logic [31:0] drops;
+    arm_watchdog(30000);
+    core_reset(8);
+    start_running();
+    @(negedge clk);
+    for (int i = 0; i < STREAMS; i++) begin
+      traffic_mode[i] = 1;
+    end
+    traffic_ready = '0;
+    traffic_on = 1'b1;
+    clear_received();
+
+    // every buffer overflows, drains with a marker group, and overflows again
+    repeat (1800) @(posedge clk);
+    traffic_ready = '1;
+    repeat (600) @(posedge clk);
+    traffic_ready = '0;
+    repeat (1800) @(posedge clk);
+    check_marker_groups();
+    register_read(ADDRESS_DROPS, drops);
+    if (drops == 0) begin
+      fail("no group was dropped before the reset, so no marker was owed");
+    end
+    core_reset(8);
+    traffic_stop();
+    replay_workload(480, 1'b0);
+    $display("resets: core reset with a marker owed after %0d dropped words: done", drops);
+  endtask
+
+  // Every stream has given a marker group, and every marker word is part of a whole group in track order.
+  function automatic void check_marker_groups();
+    int groups;
+    for (int i = 0; i < STREAMS; i++) begin
+      groups = 0;
+      for (int w = 0; w < received_count[i] && w < WORD_DEPTH; w++) begin
+        if (received[i][w][63:61] == 3'd7) begin
+          if (w % 4 == 0) begin
+            groups++;
+            for (int k = w + 1; k < w + 4 && k < received_count[i]; k++) begin
+              if (received[i][k][63:61] != 3'd7) begin
+                fail($sformatf("stream %0d: word %0d of the marker group at word %0d is data", i, k, w));
+              end
+            end
+          end else if (received[i][w - 1][63:61] != 3'd7) begin
+            fail($sformatf("stream %0d: marker word %0d does not follow the start of a group", i, w));
+          end
+        end
+      end
+      if (groups == 0) begin
+        fail($sformatf("stream %0d gave no marker group after it overflowed", i));
+      end
+    end
+  endfunction
+
+  // A core reset that interrupts coasting tracks. The replayed case decides the first sample of every
+  // track +1 with a previous sample that must read 0, and starts odd streams coasting on a zero weight,
+  // so a previous sample or a coast state kept through the reset changes its words.
+  task automatic reset_while_coasting();
+    int at;
+    arm_watchdog(30000);
+    core_reset(8);
+    at = 200 + int'($urandom_range(0, 200));
+    stimulus_base = 0;
+    fork
+      replay_workload(800, 1'b1, "weights");
+      begin
+        wait_stimulus_cycle(at);
+        core_reset(8);
+      end
+    join
+    replay_workload(960, 1'b0, "restart");
+    $display("resets: core reset at stimulus cycle %0d of coasting traffic: done", at);
   endtask
 
   task automatic check_defaults_except_slice();
@@ -1665,6 +1823,152 @@ module gtr_tb;
     core_reset(8);
     check_defaults("after a core reset");
     $display("registers: writes while running, sticky status, drops and reset: done");
+
+    check_run_boundary();
+
+    // settings at the ends of their ranges, against the model
+    current_test = "limits";
+    run_case("limits");
+    current_test = "loop_limits";
+    run_case("loop_limits");
+    $display("registers: settings at the ends of their ranges: done");
+  endtask
+
+  // A write whose request is taken at a cfg_clk edge at least 150 ps from any clk edge, so the core's
+  // synchronizer takes it at a known edge. Returns the core cycles counted at that cfg_clk edge.
+  task automatic timed_write(input logic [7:0] address, input logic [31:0] data, output longint taken);
+    logic [31:0] unused;
+    bit acknowledged;
+    real offset;
+    real margin;
+    repeat (3) @(posedge cfg_clk);
+    do begin
+      @(posedge cfg_clk);
+      offset = $realtime + CFG_PERIOD_NS - last_clk_rise;
+      offset = offset - core_period_ns * $floor(offset / core_period_ns);
+      margin = offset < core_period_ns - offset ? offset : core_period_ns - offset;
+    end while (margin < 0.15);
+    register_transfer(1'b1, address, data, unused, acknowledged);
+    if (!acknowledged) begin
+      fail($sformatf("timed write of %h to address %h was not acknowledged", data, address));
+    end
+    taken = request_cycle;
+  endtask
+
+  // Stamps carry 9 bits of the cycle; this puts one back in the 512 cycles up to reference.
+  function automatic longint unstamp(input logic [8:0] stamp, input longint reference);
+    return reference - longint'((9'(reference) - stamp) & 9'h1FF);
+  endfunction
+
+  // Where a stream stops when the run bit falls. With every track disabled and FREQ_INIT 0 the filter is a
+  // pure delay of 9 samples, so the words list the stamps taken in. The tile takes nothing while its copy of
+  // the run bit is clear and loses the two samples still in the feeder, so the last stamp taken in is the
+  // first plus the core cycles between the two timed requests, less 3.
+  task automatic check_run_boundary();
+    longint rise_taken;
+    longint fall_taken;
+    longint first [STREAMS];
+    longint last [STREAMS];
+    longint predicted;
+    logic [63:0] word;
+    logic [9:0] sample;
+    int resume_track;
+    int index;
+    bit after;
+
+    arm_watchdog(40000);
+    full_reset();
+    register_write(ADDRESS_TRACK_ENABLE, 32'h0);
+    clear_received();
+
+    // track 0 only until the run bit is up: the first one is taken, the rest are discarded
+    @(negedge clk);
+    for (int i = 0; i < STREAMS; i++) begin
+      traffic_mode[i] = 4;
+    end
+    traffic_ready = '1;
+    traffic_on = 1'b1;
+    repeat (20) @(posedge clk);
+    timed_write(ADDRESS_CTRL, 32'h1, rise_taken);
+    run_generation++;
+    register_expect(ADDRESS_STATUS, STATUS_RUNNING, STATUS_RUNNING, "running after the run bit is set");
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    for (int i = 0; i < STREAMS; i++) begin
+      traffic_track[i] = 1;
+      traffic_mode[i] = 5;
+    end
+    repeat (40) @(posedge clk);
+    timed_write(ADDRESS_CTRL, 32'h0, fall_taken);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    for (int i = 0; i < STREAMS; i++) begin
+      traffic_mode[i] = 0;
+    end
+    if (fall_taken - rise_taken > 400) begin
+      abort($sformatf("the run bit was set for %0d cycles, too long for 9-bit stamps", fall_taken - rise_taken));
+    end
+
+    // The first sample taken is track 0's sample 9, the fourth of its second word.
+    for (int i = 0; i < STREAMS; i++) begin
+      if (received_count[i] < 8) begin
+        abort($sformatf("stream %0d gave only %0d words while running", i, received_count[i]));
+      end
+      first[i] = unstamp(received[i][4][38:30], rise_taken + 256);
+    end
+    predicted = first[0] + (fall_taken - rise_taken) - 3;
+    resume_track = (int'(stamped_track[9'(predicted)]) + 1) % 4;
+
+    // restart where the tile expects it, then flush every stamp out
+    register_write(ADDRESS_STATUS, STATUS_TRACK_ERROR);
+    start_running();
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    traffic_epoch = 1'b1;
+    for (int i = 0; i < STREAMS; i++) begin
+      traffic_track[i] = resume_track;
+      traffic_mode[i] = 5;
+    end
+    repeat (300) @(posedge clk);
+    @(negedge clk);
+    for (int i = 0; i < STREAMS; i++) begin
+      traffic_mode[i] = 0;
+    end
+    repeat (200) @(posedge clk);
+    register_expect(ADDRESS_STATUS, STATUS_RUNNING, '1,
+                    "no sample discarded when the stream resumes at the track after the last one taken in");
+
+    // the last stamp of the first epoch on each stream
+    for (int i = 0; i < STREAMS; i++) begin
+      last[i] = -1;
+      for (int t = 0; t < 4; t++) begin
+        after = 1'b0;
+        for (int w = t; w < received_count[i] && w < WORD_DEPTH; w += 4) begin
+          word = received[i][w];
+          for (int slot = 0; slot < 6; slot++) begin
+            index = 6 * (w / 4) + slot;
+            sample = word[10 * slot +: 10];
+            if (index >= 9 && !sample[9]) begin
+              if (after) begin
+                fail($sformatf("stream %0d track %0d: a stamp from before the stop follows one from after it", i, t));
+              end
+              if (unstamp(sample[8:0], fall_taken + 100) > last[i]) begin
+                last[i] = unstamp(sample[8:0], fall_taken + 100);
+              end
+            end else if (index >= 9) begin
+              after = 1'b1;
+            end
+          end
+        end
+      end
+      if (first[i] != first[0] || last[i] != predicted) begin
+        fail($sformatf("stream %0d: stamps %0d to %0d taken in, expected %0d to %0d (run bit set for %0d cycles)",
+                       i, first[i], last[i], first[0], predicted, fall_taken - rise_taken));
+      end
+    end
+    $display("registers: run bit set for %0d cycles, stamps %0d to %0d taken in", fall_taken - rise_taken,
+             first[0], last[0]);
+    traffic_stop();
   endtask
 
   function automatic bit register_listed(input logic [7:0] address);
