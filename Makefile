@@ -22,7 +22,7 @@ bench:
 -include checks/checks.mk
 
 # hand-off views and the whole sign-off, every level from a clean checkout
-views: build/gtr_tile/6_final.gds tile-views build/gtr_top/6_final.gds
+views: build/gtr_tile/6_final.gds tile-views build/gtr_top/eco/6_final.gds
 
 # Every run goes ahead when one fails, and the target fails at the end if any did.
 signoff_configs = gtr_tile gtr_top gtr_tile_vt gtr_top_vt

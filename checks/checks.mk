@@ -2,10 +2,10 @@
 # CHECK_STAGE is place (5_2_place.odb, estimated parasitics) or final (6_final.odb, extracted);
 # it follows the final databases once both levels have one, and each check names its stage.
 
-CHECK_STAGE ?= $(if $(and $(wildcard build/gtr_tile/6_final.odb),$(wildcard build/gtr_top/6_final.odb)),final,place)
+CHECK_STAGE ?= $(if $(and $(wildcard $(closed_gtr_tile)/6_final.odb),$(wildcard $(closed_gtr_top)/6_final.odb)),final,place)
 CHECK_THREADS ?= 4
 CHECK_RECOVERY ?= 0
-check_database = build/$(1)/$(if $(filter final,$(CHECK_STAGE)),6_final,5_2_place).odb
+check_database = $(if $(filter final,$(CHECK_STAGE)),$(closed_$(1))/6_final,build/$(1)/5_2_place).odb
 check_views = build/checks/views/$(CHECK_STAGE)
 
 .PHONY: check-own check-scan check-flat check-vt check-ir check-clocks check-fails

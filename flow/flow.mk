@@ -145,8 +145,9 @@ build/$(1)/eco/eco.sum: build/$(1)/6_final.odb flow-force
 	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/eco.tcl flow/$(1)/eco.tcl
 build/$(1)/eco/eco.odb: build/$(1)/eco/eco.sum
 	$$(call flow_run_openroad,$(1),eco,eco,$(ROUTE_THREADS))
-build/$(1)/vt/vt.sum: build/$(1)/6_final.odb flow-force
+build/$(1)/vt/vt.sum: $(closed_$(1))/6_final.odb flow-force
 	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/vt_recovery.tcl flow/$(1)/eco.tcl
+build/$(1)/eco/vt_recovery.odb: export VT_INPUT_DIR = $(closed_$(1))
 build/$(1)/eco/vt_recovery.odb: build/$(1)/vt/vt.sum
 	$$(call flow_run_openroad,$(1),vt_recovery,vt_recovery)
 
@@ -154,10 +155,20 @@ $(foreach variant,eco vt,$(eval $(call flow_eco_final,$(1),$(variant),$(4),$(5))
 
 runs/pictures/$(1).png: build/$(1)/6_final.gds flow/scripts/picture.py
 	@mkdir -p runs/pictures
-	@$(KLAYOUT) -zz -rd gds_file=$$< -rd out_file=$$@ -r flow/scripts/picture.py \
+	@$(KLAYOUT) -zz -rd gds_file=$$< -rd out_file=$$@ -rd top_layer=$$(picture_top_layer_$(1)) -r flow/scripts/picture.py \
 	  > build/$(1)/logs/8_picture.log 2>&1 || { tail -20 build/$(1)/logs/8_picture.log; exit 1; }
 	@tail -1 build/$(1)/logs/8_picture.log
 endef
+
+# The closed database of each block, which sign-off, the views and the Vt recovery read: the
+# tile closes in the base flow, the top after a timing ECO round that repairs hold on the
+# extracted parasitics.
+closed_gtr_tile = build/gtr_tile
+closed_gtr_top = build/gtr_top/eco
+
+# The top's M7 to M9 carry the power grid, which would hide the floorplan in its picture.
+picture_top_layer_gtr_tile = 90
+picture_top_layer_gtr_top = 60
 
 # Views of the routed tile, one session for each corner
 TILE_LEF := build/gtr_tile/views/gtr_tile.lef

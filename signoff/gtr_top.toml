@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/gtr_top/1_synth.v"
-odb = "build/gtr_top/6_final.odb"
-gds = "build/gtr_top/6_final.gds"
+odb = "build/gtr_top/eco/6_final.odb"
+gds = "build/gtr_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,10 +26,10 @@ gds = "build/gtr_tile/6_final.gds"
 lib = { slow = "build/gtr_tile/views/gtr_tile_SS.lib", typical = "build/gtr_tile/views/gtr_tile_TT.lib", fast = "build/gtr_tile/views/gtr_tile_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "gtr_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "scan flops and chains are added by the flow after synthesis; the chains run through the tiles' scan inputs, which the tiles read only while scan_en is high"
 
 # asynchronous inputs that the specification names
 [[crossing]]
@@ -44,3 +44,21 @@ reason = "both resets are asynchronous at the pins and pass a two-flop synchroni
 module = "gtr_coef_pkg"
 text = ["10: coef = COEF_10", "12: coef = COEF_12", "14: coef = COEF_14", "default: coef = 8'sd0"]
 reason = "TAPS is 16 in every instance, so no input selects the tables of 10, 12 or 14 taps or the default arm"
+
+# register port: a four-phase handshake, request and acknowledge each through a two-flop
+# synchronizer, with the data held still on the sending side while its strobe is up
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_reg", "acknowledge_reg"]
+reason = "request and acknowledge of the register port's handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address[*]_reg", "request_data[*]_reg", "request_write_reg"]
+reason = "held by the configuration side from the request's rise until the acknowledge returns; the core takes them only when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["holding_data[*]_reg"]
+to = ["cfg_rdata[*]_reg"]
+reason = "read data held by the core while the acknowledge is up; the configuration side loads it only when its synchronized acknowledge rises"

@@ -12,7 +12,7 @@ gds = "build/gtr_top/vt/6_final.gds"
 
 # the ECO only swaps LVT cells for their RVT twins, in place and with the same pins
 [frozen]
-start = "build/gtr_top/6_final.odb"
+start = "build/gtr_top/eco/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 [[mode]]
@@ -33,10 +33,10 @@ gds = "build/gtr_tile/6_final.gds"
 lib = { slow = "build/gtr_tile/views/gtr_tile_SS.lib", typical = "build/gtr_tile/views/gtr_tile_TT.lib", fast = "build/gtr_tile/views/gtr_tile_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "gtr_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "scan flops and chains are added by the flow after synthesis; the chains run through the tiles' scan inputs, which the tiles read only while scan_en is high"
 
 # asynchronous inputs that the specification names
 [[crossing]]
@@ -44,3 +44,21 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-flop synchronizer in their own domain"
+
+# register port: a four-phase handshake, request and acknowledge each through a two-flop
+# synchronizer, with the data held still on the sending side while its strobe is up
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_reg", "acknowledge_reg"]
+reason = "request and acknowledge of the register port's handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address[*]_reg", "request_data[*]_reg", "request_write_reg"]
+reason = "held by the configuration side from the request's rise until the acknowledge returns; the core takes them only when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["holding_data[*]_reg"]
+to = ["cfg_rdata[*]_reg"]
+reason = "read data held by the core while the acknowledge is up; the configuration side loads it only when its synchronized acknowledge rises"

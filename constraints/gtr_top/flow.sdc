@@ -16,3 +16,7 @@ set_multicycle_path -hold 9 -from [get_ports scan_en]
 # Toward the configuration domain it gets one configuration period, which takes the place of the
 # core-to-configuration crossing bound for this port.
 set_max_delay $config_period -from [get_ports scan_en] -to [get_clocks cfg_clk]
+
+# The flow repairs slew to 250 ps, under the library's 320 ps at SS, because detailed routing
+# lengthened a few long nets to the tiles past the limit that global routing had met.
+set_max_transition 250 [current_design]

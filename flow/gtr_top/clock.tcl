@@ -99,9 +99,18 @@ proc after_clock_tree {} {
     if {$nearest eq ""} {
       error "no register leaf below [$root getName] for [[$iterm getInst] getName]"
     }
-    $iterm connect $nearest
-    puts "[[$iterm getInst] getName]/clk on [$nearest getName],\
-      [format %.1f [expr {double($nearest_distance) / $dbu}]] um from its buffer"
+
+    # The SRAM gets a buffer of its own beside the leaf buffer, fed from the leaf buffer's input,
+    # so that it arrives with the registers and adds no load to their leaf net (which had left
+    # two register clock pins over the slew limit at TT).
+    set leaf [[$nearest getFirstOutput] getInst]
+    set name "[string map {[ _ ] {} . _ \\ {}} [[$iterm getInst] getName]]_clock"
+    set location [$leaf getLocation]
+    set buffer [place_buffer $name [lindex $location 0] [lindex $location 1]]
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    $iterm connect [buffer_output $buffer ${name}_net]
+    puts "[[$iterm getInst] getName]/clk beside [$leaf getName],\
+      [format %.1f [expr {double($nearest_distance) / $dbu}]] um from it"
   }
 
   tile_clock_tree
@@ -116,6 +125,8 @@ proc place_buffer {name x y} {
   return $buffer
 }
 
+# A net never takes the name of a cell: the SPEF name map holds both, and a shared name left
+# these nets without parasitics after extraction.
 proc buffer_output {buffer name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -141,11 +152,11 @@ proc tile_branch {rows trunk x y} {
     set y [expr {$y + ($target > $y ? $tile_repeat : -$tile_repeat)}]
     set repeater [place_buffer tile_clock_[incr tile_index] $x $y]
     [$repeater findITerm A] connect $trunk
-    set trunk [buffer_output $repeater tile_clock_$tile_index]
+    set trunk [buffer_output $repeater tile_clock_net_$tile_index]
   }
   set branch [place_buffer tile_clock_[incr tile_index] $x $target]
   [$branch findITerm A] connect $trunk
-  set trunk [buffer_output $branch tile_clock_$tile_index]
+  set trunk [buffer_output $branch tile_clock_net_$tile_index]
 
   if {[llength $rows] > 1} {
     set half [expr {[llength $rows] / 2}]
@@ -159,7 +170,7 @@ proc tile_branch {rows trunk x y} {
     set side [expr {[$box xMin] < $x ? -1 : 1}]
     set buffer [place_buffer ${name}_clock [expr {$x + $side * 3 * $dbu}] $target]
     [$buffer findITerm A] connect $trunk
-    set net [buffer_output $buffer ${name}_clock]
+    set net [buffer_output $buffer ${name}_clock_net]
     $iterm connect $net
     dict set tile_nets $iterm $net
   }
@@ -185,7 +196,7 @@ proc tile_clock_tree {} {
   set root [place_buffer tile_clock_root $trunk_x $y]
   [$root findITerm A] connect $port_net
   set tile_nets {}
-  tile_branch [lsort -integer [dict keys $tile_rows]] [buffer_output $root tile_clock_root] $trunk_x $y
+  tile_branch [lsort -integer [dict keys $tile_rows]] [buffer_output $root tile_clock_root_net] $trunk_x $y
   global_connect
   estimate_parasitics -placement
 
@@ -205,7 +216,7 @@ proc tile_clock_tree {} {
       }
     }
     insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$port_net getName]] \
-      -load_pins $tree_loads -buffer_name clock_root_delay -net_name clock_root_delay
+      -load_pins $tree_loads -buffer_name clock_root_delay -net_name clock_root_delay_net
     estimate_parasitics -placement
   }
 
@@ -217,7 +228,7 @@ proc tile_clock_tree {} {
     while {[arrival_ps $iterm] < $target - 12.0 && $count < 12} {
       incr count
       insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [[$iterm getNet] getName]] \
-        -buffer_name [$net getName]_delay -net_name [$net getName]_delay
+        -buffer_name [$net getName]_delay -net_name [$net getName]_delay_net
       estimate_parasitics -placement
     }
     incr delays $count

@@ -121,3 +121,38 @@ set centre [expr {$die_width / 2}]
 place_pin_group {cfg_*} south [expr {$centre - 9.0}] [expr {$centre - 1.0}]
 place_pin_group {clk rst_n} south [expr {$centre - 0.5}] [expr {$centre + 0.5}]
 place_pin_group {scan_*} south [expr {$centre + 1.0}] [expr {$centre + 3.0}]
+
+# Input buffers
+# Synthesis buffers the outputs only. An input that reaches logic directly (the register port's
+# request, the detector ready inputs and the resets) gets a buffer of its own here, because
+# sign-off wants a buffer at every port that switches. Clocks have their trees, and the scan
+# inputs are wired by the scan stage.
+set block [ord::get_db_block]
+set input_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_[lindex $vt_flavors 0]]
+set buffered_inputs 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  if {$name in {clk cfg_clk} || [string match scan_* $name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  set direct 0
+  foreach iterm $loads {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} continue
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $input_buffer ${base}_input_buffer]
+  set buffered [odb::dbNet_create $block ${base}_input]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  incr buffered_inputs
+}
+puts "$buffered_inputs inputs buffered"

@@ -1,11 +1,13 @@
 # Layout picture of a block's GDS (klayout -zz -r), with the platform's layer colours
-# Variables from -rd: gds_file, out_file; size in pixels, 800 unless given.
+# Variables from -rd: gds_file, out_file; size in pixels, 800 unless given; top_layer, the
+# highest GDS layer drawn (90, M9, unless given).
 import os
 
 import pya
 
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 width = int(globals().get("size", 800))
+top_layer = int(globals().get("top_layer", 90))
 
 view = pya.LayoutView()
 view.load_layout(gds_file, True)
@@ -20,6 +22,8 @@ layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     colour = colours.get(properties.source_layer) if properties.source_datatype == 0 else None
+    if properties.source_layer > top_layer:
+        colour = None
     properties.visible = colour is not None
     if colour is not None:
         properties.fill_color = colour
