@@ -553,3 +553,11 @@ straps over the spine are wider.
 The static IR-drop limit of 2.5% per rail is shared out as 0.5% inside a tile, where a block's
 own drop is a few tenths of a percent, and 2.0% from the bumps to the tile pins, the SRAMs and
 the top's own cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6b8c3f7, the RTL of every tile and top run to GDS so far. From here
+on, an RTL change needs a reason from a report, a review finding or a failing test, and its
+commit message names that reason. The leakage recovery and any later timing fix are ECOs on the
+routed databases and leave the RTL as it is.

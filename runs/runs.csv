@@ -12,3 +12,11 @@ tile-route-2,3e1b33c,gtr_tile,6_cts,13.7,0.0,10.5,,,16577,,scan_out buffer kept 
 tile-route-2,3e1b33c,gtr_tile,7_1_global_route,3.6,0.0,12.0,0,,16620,,global route; estimated parasitics
 tile-route-2,3e1b33c,gtr_tile,7_2_route,28.8,0.0,34.0,0,0,15949,2360,detailed route; 0 router violations
 tile-route-2,3e1b33c,gtr_tile,8_final,22.0,0.0,6.5,0,0,15949,2360,final at SS (setup) and FF (hold); whole sign-off run passes but for record
+top-route-1,101a69b,gtr_top,6_cts,12.0,0.0,2.4,,,36271,,own tile clock tree balanced at SS with estimated parasitics
+top-route-1,101a69b,gtr_top,7_1_global_route,-0.1,-0.1,5.7,0,,37106,,global route
+top-route-1,101a69b,gtr_top,7_2_route,18.1,0.0,10.2,0,0,28085,28522,detailed route; 0 router violations; 43 min at 8 threads
+top-route-1,101a69b,gtr_top,8_final,5.0,0.0,-41.4,0,0,28085,28522,22 tile clock nets shared names with their buffers and lost their parasitics; sign-off hold misses on tile paths
+top-route-2,a59cf2b,gtr_top,6_cts,12.0,0.0,-32.1,,,36193,,hold repair after the tree left 1974 endpoints short; repaired at global route
+top-route-2,a59cf2b,gtr_top,7_1_global_route,0.5,0.0,3.4,0,,37352,,global route
+top-route-2,a59cf2b,gtr_top,7_2_route,19.9,0.0,8.8,0,0,28331,,detailed route; 0 router violations
+top-route-2,a59cf2b,gtr_top,8_final,11.9,0.0,-21.9,0,0,28331,,extracted; hold misses at FF on feeder inputs; sign-off setup -1.4 ps and hold -5.4 ps

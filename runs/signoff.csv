@@ -16,3 +16,20 @@ gtr_tile,setup_slack_ns,0.022039
 gtr_tile,synth_cells,15264
 gtr_tile,timed_endpoints,9980
 gtr_tile,wire_length_um,51334.2
+gtr_tile_vt,bench_cycles,5704
+gtr_tile_vt,bench_loop_latency_cycles,16
+gtr_tile_vt,bench_samples_per_cycle,8
+gtr_tile_vt,bench_window_end_ns,4278.7
+gtr_tile_vt,bench_window_start_ns,981.5
+gtr_tile_vt,cell_area_um2,2359.61
+gtr_tile_vt,core_area_um2,3621.99
+gtr_tile_vt,die_area_um2,3753.15
+gtr_tile_vt,excepted_endpoints,0
+gtr_tile_vt,exceptions,2
+gtr_tile_vt,hold_slack_ns,0.006476
+gtr_tile_vt,period_ns,0.941
+gtr_tile_vt,power_mw,8.76757
+gtr_tile_vt,setup_slack_ns,0.01666
+gtr_tile_vt,synth_cells,15264
+gtr_tile_vt,timed_endpoints,9980
+gtr_tile_vt,wire_length_um,51334.2

@@ -9,3 +9,4 @@ set vt_hold_floor_ps 10
 set vt_batch_cells 400
 
 # Timing ECO: the tile closes in the base flow, so the round only runs the resizer's repair.
+set eco_setup_margin_ps 0

@@ -25,7 +25,11 @@ global_route -start_incremental
 if {[info procs eco_edits] ne ""} {
   eco_edits
 } else {
-  repair_timing -setup -setup_margin 0
+  # Setup is repaired by sizing and Vt alone. New buffers would need global routes that the
+  # routed database lacks (RSZ-0074), and removing buffers could take the input buffers that
+  # sign-off wants at every switching port.
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
 }
 
