@@ -29,9 +29,11 @@ check-flat: $(check_views)/gtr_tile.info $(check_views)/gtr_top.info
 check-clocks:
 	@python3 checks/clock_levels.py --flat build/checks/flat/$(CHECK_STAGE)
 
+vt_database = $(if $(filter 1,$(CHECK_RECOVERY)),build/$(1)/vt/6_final.odb,$(call check_database,$(1)))
+
 check-vt:
-	@for design in gtr_tile gtr_top; do \
-	  DATABASE=$(if $(filter 1,$(CHECK_RECOVERY)),build/$$design/vt/6_final.odb,$(call check_database,$$design)) RECOVERY=$(CHECK_RECOVERY) $(OPENROAD) -no_init -no_splash -exit \
+	@for database in $(call vt_database,gtr_tile) $(call vt_database,gtr_top); do \
+	  DATABASE=$$database RECOVERY=$(CHECK_RECOVERY) $(OPENROAD) -no_init -no_splash -exit \
 	    checks/vt_mix.tcl 2>&1 | grep -E "^(PASS|FAIL|planted|Error)"; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 

@@ -20,3 +20,6 @@ top-route-2,a59cf2b,gtr_top,6_cts,12.0,0.0,-32.1,,,36193,,hold repair after the 
 top-route-2,a59cf2b,gtr_top,7_1_global_route,0.5,0.0,3.4,0,,37352,,global route
 top-route-2,a59cf2b,gtr_top,7_2_route,19.9,0.0,8.8,0,0,28331,,detailed route; 0 router violations
 top-route-2,a59cf2b,gtr_top,8_final,11.9,0.0,-21.9,0,0,28331,,extracted; hold misses at FF on feeder inputs; sign-off setup -1.4 ps and hold -5.4 ps
+top-route-2,49629ee,gtr_top,eco,24.3,0.0,-9.0,0,0,28474,,timing ECO round: 79 cells sized or swapped and 97 hold buffers; flow extraction; sign-off setup +10.7 ps and hold +1.1 ps; SIGNOFF PASS
+top-route-2,49629ee,gtr_top,vt,15.7,0.0,-6.6,0,0,28474,,Vt recovery on the ECO database: RVT 22.9% to 33.0%; flow extraction
+tile-route-2,49629ee,gtr_tile,vt,16.7,0.0,6.5,0,0,15944,2360,Vt recovery: RVT 6.0% to 33.0%; SIGNOFF PASS of gtr_tile_vt

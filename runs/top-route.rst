@@ -119,4 +119,60 @@ routes the touched nets again. The first round repaired 169 hold endpoints with 
 (32 minutes, no router violation), after which sign-off passed hold and clocks and still missed
 setup by 2.1 ps on the same ``det6_ready`` path, which the flow's own timing read as met. A hold
 buffer in front of the port's input buffer drives a long wire there (61 ps). The second round
-repairs setup to within 10 ps of the clock and keeps the input buffers.
+repaired setup to within 25 ps of the clock by sizing and Vt alone (79 cells), since buffering
+on the routed database stopped with RSZ-0074, and then hold with 97 buffers. It routed without
+violation in 34 minutes. Sign-off of the ECO database then passed every check::
+
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PASS gtr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, ECO database)
+     - value
+   * - setup at SS
+     - +10.7 ps (det6_ready to an output buffer's clock gate)
+   * - hold at FF
+     - +1.1 ps
+   * - port-register skew at SS
+     - 39.5 ps (at most 47.05)
+   * - IR drop, VDD and VSS
+     - 1.04% and 1.67% (at most 2%)
+   * - power at TT, workload
+     - 144.6 mW (each tile counted at its own 8.91 mW)
+   * - mutants
+     - 28 of 30, 16 of 20 control (the prover was stopped for memory)
+
+The flow's own timing of the ECO database still reads hold at FF 9 ps short on two feeder inputs
+(``smp0_valid``, ``smp4_valid``), which sign-off passes. The two timers differ in extraction and in
+how the port budget is referred, and sign-off is the one that counts.
+
+Vt recovery of the top
+----------------------
+
+``make top-vt`` on the ECO database moved 2,873 cells from LVT to RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - RVT share of logic cells
+     - 22.9%
+     - 33.0%
+   * - SLVT share
+     - 1.1%
+     - 1.1%
+   * - leakage at TT, whole top with the tiles and SRAMs as their views give it
+     - 1.0668 mW
+     - 1.0633 mW
+   * - setup at SS (flow)
+     - +24.3 ps
+     - +15.7 ps
+   * - hold at FF (flow)
+     - -9.0 ps
+     - -6.6 ps
+
+The top's own logic leaks little next to the SRAM models, so the saving is small.
