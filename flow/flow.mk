@@ -153,7 +153,7 @@ build/$(1)/eco/vt_recovery.odb: build/$(1)/vt/vt.sum
 
 $(foreach variant,eco vt,$(eval $(call flow_eco_final,$(1),$(variant),$(4),$(5))))
 
-runs/pictures/$(1).png: build/$(1)/6_final.gds flow/scripts/picture.py
+runs/pictures/$(1).png: $(closed_$(1))/6_final.gds flow/scripts/picture.py
 	@mkdir -p runs/pictures
 	@$(KLAYOUT) -zz -rd gds_file=$$< -rd out_file=$$@ -rd top_layer=$$(picture_top_layer_$(1)) -r flow/scripts/picture.py \
 	  > build/$(1)/logs/8_picture.log 2>&1 || { tail -20 build/$(1)/logs/8_picture.log; exit 1; }

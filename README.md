@@ -8,35 +8,45 @@ tiles (`gtr_tile`, four interleaved tracks each, with a 16-tap interpolating fil
 level (`gtr_top`) that holds the sample feeders, the weighted reduction and normalization, the
 global loop and eight 256x64 SRAM buffers for the detector streams.
 
-![gtr_tile, routed (run tile-route-1)](runs/pictures/gtr_tile.png)
+![gtr_top, routed and closed by the timing ECO (run top-route-2): eight tiles in two columns, SRAMs and logic in the spine; M2 to M6 shown](runs/pictures/gtr_top.png)
 
-The design is **not signed off**. The tile is routed and has had a whole sign-off run, which it
-fails on equivalence and on the power run (the final netlist differs from the synthesized one on a
-few registers), and on a scan-out port fault. The top is placed, not routed. Every open item is in
-`signoff/pending` with its figure.
+The design is **not signed off** as a whole. Each of the four sign-off configurations gave
+SIGNOFF PASS when run by hand (tile, top after its timing ECO round, and the Vt-recovery ECO of
+each level), recorded in `runs/signoff.csv`. Sign-off counts only when one `make signoff` run from
+a clean checkout passes every level and the project's own checks, and two own checks are still
+open (flat timing, and the top's scan shift on its final netlist). The RTL is frozen at commit
+6b8c3f7.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, tile | 941 ps, WNS >= 0 | +22.5 ps routed (sign-off slack: 30 of 30 items pass) | 475bd0e, tile-route-1 |
-| core clock, setup at SS, top | 941 ps | -13.6 ps after placement | b073d4f, top-place-1 |
-| hold at FF, tile | >= 0 | +6.5 ps routed | 475bd0e, tile-route-1 |
-| throughput (bench) | >= 7.98 samples per cycle | 8.0 | 50da454, bench (CI) |
-| global loop latency (bench, ports) | <= 18 cycles | 16 | 50da454, bench (CI) |
-| tile size | 62% starting utilization | 62.1% at placement (b073d4f, tile-place-2), 65.7% after the clock tree | 475bd0e, tile-route-1 |
-| tile cells | 46,000 ceiling | 15,954 logic cells routed | 475bd0e, tile-route-1 |
-| top cells (own) | 32,000 ceiling | 20,530 synthesized, 29,908 placed | b073d4f, top-place-1 |
-| SLVT share | <= 35% of cells | tile 0.5% (475bd0e, tile-route-1), top 0.2% (b073d4f, top-place-1) |  |
-| channels between tiles | <= 10 um | 8.0 um | b073d4f, top-place-1 |
-| static IR drop | 0.5% tile, 2.0% top | not run yet | |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass (DRC, LVS, routing, slack, clocks, mutants among them); equiv, rtl, gatesim on the final netlist, power, ir, structure, electrical and record fail | 475bd0e, tile-route-1 |
-| sign-off, top | SIGNOFF PASS | not run (not routed) | |
-| RVT after recovery | >= 32% of cells | recovery ECO not run | |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks, recorded | cf10e99, tile-route-2 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded (ECO database) | 49629ee, top-route-2 |
+| sign-off, Vt-recovery ECO | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks, frozen among them), top SIGNOFF PASS (30 checks), both recorded | 49629ee, tile-route-2, top-route-2 |
+| core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +22.0 ps, top +10.7 ps (sign-off) | 3e1b33c, tile-route-2; 49629ee, top-route-2 |
+| hold at FF | >= 0 | tile +6.5 ps, top +1.1 ps (sign-off) | as above |
+| flat timing across both levels | WNS >= 0, both modes, SS and FF | func SS setup -7.5 ps on 3 port paths (see open items), func FF hold +1.1 ps, shift met | 49629ee, top-route-2 |
+| clock levels | each tile copy within 5% of the top's mean | +17 to +26 ps at SS, -0.5 to +8 ps at FF | 49629ee, top-route-2 |
+| throughput (bench) | >= 7.98 samples per cycle | 8.0 | cf10e99, sign-off bench |
+| global loop latency (bench, ports) | <= 18 cycles | 16 | cf10e99, sign-off bench |
+| tile size | 62% starting utilization | 62.1% at placement, 65.7% after the clock tree | 3e1b33c, tile-route-2 |
+| tile cells | 46,000 ceiling | 15,949 logic cells routed | 3e1b33c, tile-route-2 |
+| top cells (own) | 32,000 planned, 48,000 ceiling | 19,536 in sign-off's count (buffers and ties aside), 28,474 logic cells routed | 49629ee, top-route-2 |
+| SLVT share | <= 35% of cells | tile 0.5%, top 1.1% | 49629ee |
+| RVT after recovery | >= 32% of cells | tile 33.0% (6.0% before), top 33.0% (22.9% before) | 49629ee |
+| leakage at TT, before and after recovery | reported | tile 0.0189 to 0.0136 mW; top 1.0668 to 1.0633 mW with the tiles and SRAMs by their views | 49629ee |
+| power at TT, workload | reported | tile 8.91 mW, top 144.6 mW (tiles at 8.91 mW each) | 49629ee |
+| static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.23% VDD, 0.25% VSS; top 1.04%, 1.67%; sum 1.27%, 1.92% | 49629ee |
+| channels between tiles | <= 10 um | 8.0 um | 49629ee, top-route-2 |
+| scan chains | tile 4, top 8 core and 1 configuration | tile 4 of 613 to 615 flops pass on the final netlist; top 9 of 79 to 3,317 flops pass on the placed netlist | 49629ee |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | cf10e99 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20; top 28 of 30, 16 of 20 | cf10e99, 49629ee |
 
 Run names refer to `runs/runs.csv`, where each row names the commit it was built from. Figures
-before detailed routing rest on estimated parasitics, and every figure that involves the SRAM
-rests on the platform's typical-only `fakeram_256x64` model, so these are estimates.
+before detailed routing rest on estimated parasitics. Every figure that involves the SRAM rests on
+the platform's typical-only `fakeram_256x64` model, and the top is timed with the tile's Liberty
+views, so these are estimates.
 
 ## Layout of the repository
 
@@ -64,25 +74,51 @@ counts as signed off.
 
     make ci                  # the landing checks that .ci/run calls
     make cases               # regenerate the test cases from the model
-    make tile-place          # the tile through placement (tile-synth ... tile-route, tile-abstract)
-    make top-place           # the top through placement, built on the tile's abstract
+    make tile-route          # the tile through detailed routing (tile-synth ... tile-route)
+    make views               # tile GDS, LEF and Liberty per corner, and the top's closed GDS
+    make tile-vt top-vt      # the Vt-recovery ECO of each level
+    make signoff             # every level from a clean checkout, then the sign-off runs and own checks
+    make check-own           # scan shift, flat timing, clock levels, Vt mix and IR sum
     make bench               # sign-off's function checks of the RTL
 
-`make ci` runs the model's lock study, checks that the generated tables and cases are up to date,
-runs `signoff run --only lock,design,bench,mutants` at both levels, the four-state Icarus run, the
-tile flow through global placement with its floorplan check (and that check's failing input), and
-`signoff run --early` at both levels. It prints `N passed, N failed` last.
+`make ci` runs the landing checks, with the independent ones side by side. The model's lock study
+and the check that the generated tables and cases are up to date (and committed) come first. Then
+`signoff run --only lock,design,bench,mutants,coverage` runs at both levels, together with the
+four-state Icarus run, the tile flow through global placement and top synthesis. The tile's
+floorplan check, that check's failing input and `signoff run --early` on the placed tile follow
+the tile flow, and `signoff run --early` on the synthesized top follows its synthesis. Every step
+writes its own log in `build/ci/`, and the last line is `N passed, N failed`.
+
+`make signoff` takes several hours. Each flow stage saves a database and is rebuilt only when the
+content of its inputs changes. The tile closes in the base flow. The top closes after one timing
+ECO round on its extracted database (`build/gtr_top/eco`), which the views, sign-off, the own
+checks and the Vt recovery read.
+
+## RTL freeze
+
+The RTL is frozen at commit 6b8c3f7. An RTL change after it needs a reason from a report, a review
+finding or a failing test, named in its commit message.
 
 ## Open items
 
-- The routed tile's netlist differs from the synthesized one on 22 registers, so the workload
-  fails on it; the back-end step that changes them is not found yet.
-- The chain stitching leaves a second driver on every `scan_out` port at both levels.
-- The top is 13.6 ps short of setup at placement on one normalizer path, and is not routed.
-- IR drop, flat timing on routed views and the Vt-recovery ECO are not done; RTL freeze is not
-  declared. `signoff/pending` lists every miss with its figure.
-- Mutant survivors that still need directed tests are listed in the verification plan.
-- CI took about 50 minutes on a loaded machine, mostly the two mutant draws, against an aim of 20.
+- The top's Vt-recovery database is built on the base tile, so the tile's recovered GDS is not yet
+  inside a top.
+- The four SIGNOFF PASS results come from runs by hand on databases that `make` built; one whole
+  `make signoff` run from a clean checkout has not been made.
+- Flat timing misses setup by 7.5 ps at SS on three paths from `det6_ready` and `det2_ready` to
+  the output buffers' clock gates. The flat session refers port budgets to the mean clock arrival
+  over both levels' registers (520.6 ps), 18 ps later than the top's own reference, and sign-off
+  passes the same paths with +10.7 ps. The check's reference is not changed yet.
+- The top's scan shift run on its final netlist takes about 80 minutes and had not finished at
+  this landing. It passed on the placed netlist.
+- The top's mutant proofs need more memory than the machine had free during these runs, so some
+  survivors were not tried for equivalence (the check passes either way). Three survivors are
+  argued in the verification plan to change no output.
+- CI took 6 to 15 minutes in three fresh-clone runs on a loaded machine, and its top mutant proofs
+  were stopped for memory in each. A run in which they finish is expected to take about 30
+  minutes and needs about 50 GB of free memory.
+- The flow's own timing of the top reads hold 9 ps short on two feeder inputs that sign-off passes.
 - A track in the Mueller and Muller false lock at 0.5 UI keeps a weight of about 149 with the
-  default threshold (8192); a threshold of 2048 removes it but slows acquisition from a cold start
+  default threshold (8192). A threshold of 2048 removes it but slows acquisition from a cold start
   through the coast windows. The default stays at 8192, and the trade-off is in the specification.
+- `signoff/pending` lists each open own check with its figure.
