@@ -13,8 +13,8 @@ global loop and eight 256x64 SRAM buffers for the detector streams.
 The design is **not signed off** as a whole. Each of the four sign-off configurations gave
 SIGNOFF PASS when run by hand (tile, top after its timing ECO round, and the Vt-recovery ECO of
 each level), recorded in `runs/signoff.csv`. Sign-off counts only when one `make signoff` run from
-a clean checkout passes every level and the project's own checks, and two own checks are still
-open (flat timing, and the top's scan shift on its final netlist). The RTL is frozen at commit
+a clean checkout passes every level and the project's own checks, and one own check is still
+open (flat timing). The RTL is frozen at commit
 6b8c3f7.
 
 ## Targets and results
@@ -39,7 +39,7 @@ open (flat timing, and the top's scan shift on its final netlist). The RTL is fr
 | power at TT, workload | reported | tile 8.91 mW, top 144.6 mW (tiles at 8.91 mW each) | 49629ee |
 | static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.23% VDD, 0.25% VSS; top 1.04%, 1.67%; sum 1.27%, 1.92% | 49629ee |
 | channels between tiles | <= 10 um | 8.0 um | 49629ee, top-route-2 |
-| scan chains | tile 4, top 8 core and 1 configuration | tile 4 of 613 to 615 flops pass on the final netlist; top 9 of 79 to 3,317 flops pass on the placed netlist | 49629ee |
+| scan chains | tile 4, top 8 core and 1 configuration | final netlists: tile 4 chains of 613 to 615 flops, top 9 chains of 79 to 3,319 flops (24,985 flops), loaded, captured and unloaded | 49629ee |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | cf10e99 |
 | mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20; top 28 of 30, 16 of 20 | cf10e99, 49629ee |
 
@@ -109,8 +109,7 @@ finding or a failing test, named in its commit message.
   the output buffers' clock gates. The flat session refers port budgets to the mean clock arrival
   over both levels' registers (520.6 ps), 18 ps later than the top's own reference, and sign-off
   passes the same paths with +10.7 ps. The check's reference is not changed yet.
-- The top's scan shift run on its final netlist takes about 80 minutes and had not finished at
-  this landing. It passed on the placed netlist.
+- The top's scan shift run takes about 80 minutes, so it runs only in `make signoff`.
 - The top's mutant proofs need more memory than the machine had free during these runs, so some
   survivors were not tried for equivalence (the check passes either way). Three survivors are
   argued in the verification plan to change no output.
