@@ -147,8 +147,11 @@ Detector streams
 ----------------
 
 A word is transferred in every cycle in which ``det<i>_valid`` and ``det<i>_ready`` are both
-high. ``det<i>_valid`` and ``det<i>_data`` come straight from registers, and once valid is high
-it stays high with the same data until the word is transferred. Words of stream ``i`` come in
+high, with no latency on ready: no word follows a fall of ``det<i>_ready`` and a word can be
+taken in the cycle in which ready rises. ``det<i>_valid`` comes straight from a register and
+``det<i>_data`` from one of two registers through a two-input select whose control is a
+register, so neither depends on ``det<i>_ready`` in the same cycle. Once valid is high it stays
+high with the same data until the word is transferred. Words of stream ``i`` come in
 track order 0, 1, 2, 3. A marker word (``[63:61] = 7``) stands for missing words, as the
 specification describes. ``det<i>_valid`` is low while the core is in reset and in the cycles
 after it until a new word is read.

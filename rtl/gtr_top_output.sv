@@ -1,6 +1,9 @@
-// Two-entry output buffer of one detector stream. The head drives det_valid
-// and det_data. SRAM read data is captured in the cycle after the read, into
-// the head when it is empty or leaving and otherwise into the second entry.
+// Two-entry output buffer of one detector stream. SRAM read data is captured
+// in the cycle after the read, into the entry that the write pointer selects,
+// and det_data shows the entry that the read pointer selects. Only the entry
+// flags and the read pointer depend on det_ready, so that the ready input,
+// which arrives late in the cycle, reaches no clock-gate enable and no data
+// register.
 module gtr_top_output (
   input  logic        clk,
   input  logic        reset_n,
@@ -15,16 +18,12 @@ module gtr_top_output (
 
   logic        head_valid;
   logic        tail_valid;
-  logic [63:0] tail_data;
+  logic        read_entry;
+  logic        write_entry;
+  logic [63:0] entry_data [2];
   logic        transfer;
-  logic        head_load;
-  logic        tail_load;
-  logic        head_clk;
-  logic        tail_clk;
 
   assign transfer = head_valid && det_ready;
-  assign head_load = (transfer && tail_valid) || (capture && (!head_valid || transfer));
-  assign tail_load = capture && head_valid && (transfer == tail_valid);
 
   // entry flags
   always_ff @(posedge clk) begin
@@ -40,38 +39,44 @@ module gtr_top_output (
     end
   end
 
-  // entry data
-  gtr_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_load),
-    .test_enable(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  gtr_clock_gate u_tail_gate (
-    .clk(clk),
-    .enable(tail_load),
-    .test_enable(scan_en),
-    .gated_clk(tail_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (tail_valid) begin
-      det_data <= tail_data;
+  // entry pointers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_entry <= 1'b0;
+      write_entry <= 1'b0;
     end else begin
-      det_data <= read_data;
+      if (transfer) begin
+        read_entry <= !read_entry;
+      end
+      if (capture) begin
+        write_entry <= !write_entry;
+      end
     end
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_data <= read_data;
+  // entry data
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
+    logic entry_clk;
+
+    gtr_clock_gate u_gate (
+      .clk(clk),
+      .enable(capture && write_entry == 1'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[entry] <= read_data;
+    end
   end
 
   assign det_valid = head_valid;
+  assign det_data = entry_data[read_entry];
   assign occupancy = {1'b0, head_valid} + {1'b0, tail_valid};
 
-  // The read rule leaves room for every capture. Checks start after the first
-  // reset edge, because before it the state is arbitrary in simulation.
+  // The read rule leaves room for every capture, and the pointers differ
+  // exactly when one entry is full. Checks start after the first reset edge,
+  // because before it the state is arbitrary in simulation.
   /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
   /* verilator lint_on PROCASSINIT */
@@ -81,6 +86,7 @@ module gtr_top_output (
       checks_armed <= 1'b1;
     end
     assert (!(checks_armed && reset_n) || !(capture && tail_valid && !transfer));
+    assert (!(checks_armed && reset_n) || (read_entry != write_entry) == (head_valid && !tail_valid));
   end
 
 endmodule
