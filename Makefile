@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all tables cases bench early ci signoff views clean
+.PHONY: all tables cases bench early ci signoff views clean own-views own-views-vt
 
 all: views
 
@@ -19,19 +19,78 @@ bench:
 	$(SIGNOFF) run signoff/gtr_top.toml --only lock,design,bench --out build/signoff/bench_top
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include checks/checks.mk
 
-# hand-off views and the whole sign-off, every level from a clean checkout
+# The whole sign-off from a clean checkout: both levels, the top's timing ECO, both Vt
+# recoveries, the four sign-off configurations and the project's own checks. Run it as
+# make -k -j 3 signoff, so that the tile's checks go on while the top is built. Every run and
+# check writes its status to build/signoff/status, goes ahead when another fails, and the
+# target fails at the end if any did. The top's two sign-off runs go one after the other,
+# because the mutant proofs of each take up to 48 GB.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+signoff_configs = gtr_tile gtr_top gtr_tile_vt gtr_top_vt
+own_checks = fourstate floorplan scan flat flat_vt vt ir ir_vt
+status_dir = build/signoff/status
+
 views: build/gtr_tile/6_final.gds tile-views build/gtr_top/eco/6_final.gds
 
-# Every run goes ahead when one fails, and the target fails at the end if any did.
-signoff_configs = gtr_tile gtr_top gtr_tile_vt gtr_top_vt
+# $(1) name, $(2) commands; the status file holds the exit code
+define signoff_step
+	@mkdir -p $(status_dir)
+	@echo "signoff: $(1) started $$(date -u +%H:%M:%S)"
+	@( $(2) ) > build/signoff/$(1).log 2>&1; echo $$? > $(status_dir)/$(1)
+	@echo "signoff: $(1) exit $$(cat $(status_dir)/$(1)) at $$(date -u +%H:%M:%S)"; tail -3 build/signoff/$(1).log
+endef
 
-signoff: views tile-vt top-vt
-	@failed=0; for config in $(signoff_configs); do \
-	  $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config || failed=$$((failed + 1)); done; \
-	  $(MAKE) --no-print-directory check-own CHECK_STAGE=final || failed=$$((failed + 1)); \
-	  $(MAKE) --no-print-directory check-vt CHECK_STAGE=final CHECK_RECOVERY=1 || failed=$$((failed + 1)); \
+signoff-gtr_tile: build/gtr_tile/6_final.gds
+signoff-gtr_top: build/gtr_top/eco/6_final.gds | build/gtr_top/vt/6_final.gds signoff-gtr_tile
+signoff-gtr_tile_vt: build/gtr_tile/vt/6_final.gds | signoff-gtr_tile
+signoff-gtr_top_vt: build/gtr_top/vt/6_final.gds | signoff-gtr_top signoff-gtr_tile_vt
+signoff-%:
+	$(call signoff_step,$*,$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*)
+
+own-fourstate:
+	$(call signoff_step,own_fourstate,bash tb/fourstate.sh)
+
+own-floorplan: build/gtr_tile/6_final.odb build/gtr_top/eco/6_final.odb
+	$(call signoff_step,own_floorplan,$(MAKE) --no-print-directory tile-check-final && $(MAKE) --no-print-directory top-check-final)
+
+own-views: build/gtr_tile/6_final.odb build/gtr_top/eco/6_final.odb
+	@$(MAKE) --no-print-directory check-views CHECK_STAGE=final
+
+own-views-vt: build/gtr_tile/vt/6_final.odb build/gtr_top/vt/6_final.odb
+	@$(MAKE) --no-print-directory check-views CHECK_STAGE=final CHECK_RECOVERY=1
+
+own-scan: own-views
+	$(call signoff_step,own_scan,$(MAKE) --no-print-directory check-scan CHECK_STAGE=final)
+
+own-flat: own-views
+	$(call signoff_step,own_flat,$(MAKE) --no-print-directory check-flat CHECK_STAGE=final && \
+	  $(MAKE) --no-print-directory check-clocks CHECK_STAGE=final)
+
+own-flat_vt: own-views-vt
+	$(call signoff_step,own_flat_vt,$(MAKE) --no-print-directory check-flat CHECK_STAGE=final CHECK_RECOVERY=1 && \
+	  $(MAKE) --no-print-directory check-clocks CHECK_STAGE=final CHECK_RECOVERY=1)
+
+own-vt: build/gtr_tile/vt/6_final.odb build/gtr_top/vt/6_final.odb
+	$(call signoff_step,own_vt,$(MAKE) --no-print-directory check-vt CHECK_STAGE=final && \
+	  $(MAKE) --no-print-directory check-vt CHECK_STAGE=final CHECK_RECOVERY=1)
+
+own-ir: signoff-gtr_tile signoff-gtr_top
+	$(call signoff_step,own_ir,$(PYTHON) checks/ir_sum.py --tile build/signoff/gtr_tile/report.json \
+	  --top build/signoff/gtr_top/report.json)
+
+own-ir_vt: signoff-gtr_tile_vt signoff-gtr_top_vt
+	$(call signoff_step,own_ir_vt,$(PYTHON) checks/ir_sum.py --tile build/signoff/gtr_tile_vt/report.json \
+	  --top build/signoff/gtr_top_vt/report.json)
+
+signoff: $(foreach config,$(signoff_configs),signoff-$(config)) $(foreach check,$(own_checks),own-$(check))
+	@failed=0; for name in $(signoff_configs) $(foreach check,$(own_checks),own_$(check)); do \
+	  code=$$(cat $(status_dir)/$$name 2>/dev/null || echo missing); echo "$$name: exit $$code"; \
+	  test "$$code" = 0 || failed=$$((failed + 1)); done; \
 	  echo "signoff: $$failed runs failed"; test $$failed -eq 0
 
 clean:

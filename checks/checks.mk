@@ -4,18 +4,24 @@
 
 CHECK_STAGE ?= $(if $(and $(wildcard $(closed_gtr_tile)/6_final.odb),$(wildcard $(closed_gtr_top)/6_final.odb)),final,place)
 CHECK_THREADS ?= 4
+# CHECK_RECOVERY=1 points the final checks at the Vt-recovered databases of both levels.
 CHECK_RECOVERY ?= 0
-check_database = $(if $(filter final,$(CHECK_STAGE)),$(closed_$(1))/6_final,build/$(1)/5_2_place).odb
-check_views = build/checks/views/$(CHECK_STAGE)
+check_suffix = $(if $(filter 1,$(CHECK_RECOVERY)),_vt)
+check_database = $(if $(filter final,$(CHECK_STAGE)),$(if $(check_suffix),build/$(1)/vt,$(closed_$(1)))/6_final,build/$(1)/5_2_place).odb
+check_views = build/checks/views/$(CHECK_STAGE)$(check_suffix)
 
-.PHONY: check-own check-scan check-flat check-vt check-ir check-clocks check-fails
+.PHONY: check-own check-views check-scan check-flat check-vt check-ir check-clocks check-fails
 
-$(check_views)/%.info: flow-force
+# A level's views are written again when its database changes.
+.SECONDEXPANSION:
+$(check_views)/%.info: $$(call check_database,$$*)
 	@mkdir -p $(check_views)
 	@test -f $(call check_database,$*) || { echo "FAIL views: missing $(call check_database,$*)"; exit 1; }
 	@DESIGN=$* DATABASE=$(call check_database,$*) STAGE=$(CHECK_STAGE) OUT=$(check_views)/$* \
 	  $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/write_views.tcl \
 	  > $(check_views)/$*.log 2>&1 || { tail -5 $(check_views)/$*.log; exit 1; }
+
+check-views: $(check_views)/gtr_tile.info $(check_views)/gtr_top.info
 
 check-scan: $(check_views)/gtr_tile.info $(check_views)/gtr_top.info
 	@echo "scan shift on the $(CHECK_STAGE) netlists"
@@ -23,13 +29,13 @@ check-scan: $(check_views)/gtr_tile.info $(check_views)/gtr_top.info
 	@python3 checks/scan_shift.py --level gtr_top --views $(check_views) --out build/checks/scan/$(CHECK_STAGE)/gtr_top
 
 check-flat: $(check_views)/gtr_tile.info $(check_views)/gtr_top.info
-	@python3 checks/flat_timing.py --views $(check_views) --out build/checks/flat/$(CHECK_STAGE) --threads $(CHECK_THREADS)
+	@python3 checks/flat_timing.py --views $(check_views) --out build/checks/flat/$(CHECK_STAGE)$(check_suffix) --threads $(CHECK_THREADS)
 
 # Reads the func sessions of check-flat
 check-clocks:
-	@python3 checks/clock_levels.py --flat build/checks/flat/$(CHECK_STAGE)
+	@python3 checks/clock_levels.py --flat build/checks/flat/$(CHECK_STAGE)$(check_suffix)
 
-vt_database = $(if $(filter 1,$(CHECK_RECOVERY)),build/$(1)/vt/6_final.odb,$(call check_database,$(1)))
+vt_database = $(call check_database,$(1))
 
 check-vt:
 	@for database in $(call vt_database,gtr_tile) $(call vt_database,gtr_top); do \

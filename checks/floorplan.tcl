@@ -1,5 +1,6 @@
 # Floorplan and scan targets on a block's database and its flow settings
 # openroad -exit checks/floorplan.tcl with DESIGN, DATABASE and, to see it fail, MUTATE=pin_side
+# or MUTATE=outline
 
 set design $::env(DESIGN)
 set database $::env(DATABASE)
@@ -60,9 +61,21 @@ if {$mutation eq "pin_side"} {
   set x [expr {[pin_edge $bterm] eq "west" ? [um [$die xMax]] - 0.12 : 0.12}]
   place_pin -pin_name [$bterm getName] -layer M4 -location [list $x $y] -pin_size {0.240 0.024}
   puts "note: [$bterm getName] moved to x = $x um"
+} elseif {$mutation eq "outline"} {
+  # A bad input on request: the outline grown by ten rows and forty sites on the far edges
+  $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] \
+    [expr {[$die xMax] + round(40 * 0.054 * $dbu)}] [expr {[$die yMax] + round(10 * 0.270 * $dbu)}]]
+  set die [$block getDieArea]
+  puts "note: outline grown to [um [$die dx]] x [um [$die dy]] um"
 } elseif {$mutation ne ""} {
   error "unknown mutation $mutation"
 }
+
+# The outline frozen with the RTL
+set width [um [$die dx]]
+set height [um [$die dy]]
+result outline [expr {abs($width - $die_width_um) < 0.001 && abs($height - $die_height_um) < 0.001}] \
+  "die [format %.3f $width] x [format %.3f $height] um, frozen $die_width_um x $die_height_um um"
 
 # Flow settings
 set target_layers [dict create gtr_tile M6 gtr_top M7]
@@ -84,12 +97,13 @@ if {$design eq "gtr_tile"} {
     "$chains chains, [llength [dict get $scan_plan cfg_clk]] in the configuration domain"
 }
 
-# Utilization of the placed cells, taps included
+# Utilization of the placed cells, taps included and fill left out
 set core [$block getCoreArea]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -99,9 +113,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# The tile's outline holds its scan netlist at 62%. Legalization may add 2 points either way, and
+# the clock tree and the hold and slew repairs after placement add up to 6 more.
 if {$design eq "gtr_tile"} {
-  result utilization [expr {$utilization >= 60.0 && $utilization <= 70.0}] \
-    "[format %.1f $utilization]% of [format %.0f $core_area] um2, 60 to 70% allowed"
+  set target [expr {100.0 * $core_utilization}]
+  result utilization [expr {$utilization >= $target - 2.0 && $utilization <= $target + 6.0}] \
+    "[format %.1f $utilization]% of [format %.0f $core_area] um2, [expr {$target - 2}] to [expr {$target + 6}]% allowed"
 } else {
   puts "note: utilization [format %.1f $utilization]% of [format %.0f $core_area] um2"
 }
@@ -221,11 +238,11 @@ if {$design eq "gtr_top"} {
   result macros:channels [expr {$widest <= 10.0 && $narrowest > 0}] \
     "channels [format %.2f $narrowest] to [format %.2f $widest] um"
 
-  # No standard cell within the halo of a macro
+  # No standard cell within the halo of a macro; fill, which carries no logic, may stand there
   set halo [expr {round(($macro_halo_um - 0.01) * $dbu)}]
   set intruders 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     foreach macro [concat $tiles $srams] {
       set keep_out [$macro getBBox]
@@ -242,7 +259,7 @@ if {$design eq "gtr_top"} {
 # The next scan input on a net, looked for through repair buffers and inverters
 proc next_scan_input {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
     set further {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
@@ -268,7 +285,7 @@ proc next_scan_input {net} {
 # The scan output port on a net, looked for through repair buffers
 proc reaches_port {net name} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
     set further {}
     foreach net $frontier {
       if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] $name] >= 0} {

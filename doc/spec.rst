@@ -397,9 +397,13 @@ priority. A read is issued in a cycle with no write when the SRAM holds a word a
 side has room: the output is a two-entry buffer, and a read is issued only when its occupancy
 in that cycle plus a read issued in the cycle before is less than two. The SRAM model drives
 unknown read data in a cycle with no access, so the read data is captured in the cycle after
-the read, and never later. The head of the output buffer drives ``det_valid`` and
-``det_data``; a word is transferred in a cycle in which both ``det_valid`` and ``det_ready``
-are high. A tile writes at most one word per six cycles on average and four in a burst, and
+the read, and never later. A word is transferred in a cycle in which both ``det_valid`` and
+``det_ready`` are high. The buffer's two data registers are written in turn by a write pointer
+and shown on ``det_data`` in turn by a read pointer, so that ``det_ready`` only steps the read
+pointer and the two entry flags. The ready input arrives 470 ps after the clock, and an earlier
+form that moved the second entry into the first on a transfer timed it against a clock-gate
+enable, with a few picoseconds to spare in flat timing. The data registers now load on the
+registered capture alone, and ``det_data`` passes one two-input select after them. A tile writes at most one word per six cycles on average and four in a burst, and
 the output side can drain two words every three cycles, so the buffer overflows only under
 back-pressure.
 
@@ -502,9 +506,14 @@ the plan. ``TAPS`` is therefore 16, and the planned size of a tile is corrected 
 placed cells. The top's own logic synthesizes to about 20,500 cells. Both stay under the
 ceilings of 46,000 and 32,000 cells.
 
-The sizes follow from the synthesized area. A tile's cells take about 2,060 um2 with scan
-flops; at 62% utilization that needs 3,320 um2 of core, a square of about 58 um, and the
-flow rounds it to the rows and tap pitch.
+The sizes follow from the synthesized area. The frozen RTL's tile synthesizes to 2,240 um2
+of cells once every flop is counted at the area of its scan twin. At 62% utilization that
+needs 3,613 um2 of core, a square of 60.1 um, which on the site and row grid (0.054 and
+0.270 um) becomes 60.156 x 60.210 um, and 61.236 x 61.290 um with the 0.54 um margin. The
+top's outline follows from two tile columns, the spine and the strips below. Both outlines
+were fixed at RTL freeze and stand as dimensions in the floorplan settings. The floorplan
+check holds the tile's placed utilization, fill aside, between 60 and 68%, since legalization
+moves it by up to 2 points and the clock tree and the repairs after placement add up to 6.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +522,8 @@ flow rounds it to the rows and tap pitch.
      - size
      - basis
    * - tile
-     - 61.2 x 61.3 um (core 60.2 x 60.2 um)
-     - 2,060 um2 of cells at 62% utilization, 0.5 um margin
+     - 61.236 x 61.290 um (core 60.156 x 60.210 um)
+     - 2,240 um2 of scan-netlist cells at 62% utilization, 0.54 um margin
    * - SRAM (``fakeram_256x64``)
      - 16.72 x 42.0 um
      - the platform's view; pins on one long edge on M4, M1 to M4 blocked
@@ -525,7 +534,7 @@ flow rounds it to the rows and tap pitch.
      - 48 um
      - two SRAM stacks of 16.7 um, their halos and a centre column of logic
    * - die
-     - 180.5 x 283.2 um
+     - 180.522 x 283.230 um
      - west strip 4 um, two tiles, spine, east strip 6 um; south strip 10 um, column, north strip 4 um
 
 The tiles stand in two columns of four, and the east column is the west column mirrored, so
@@ -557,7 +566,12 @@ the top's own cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6b8c3f7, the RTL of every tile and top run to GDS so far. From here
-on, an RTL change needs a reason from a report, a review finding or a failing test, and its
-commit message names that reason. The leakage recovery and any later timing fix are ECOs on the
-routed databases and leave the RTL as it is.
+The RTL was frozen at commit 6b8c3f7, the RTL of every tile and top run to GDS until then.
+From there on, an RTL change needs a reason from a report, a review finding or a failing test,
+and its commit message names that reason. The leakage recovery and any later timing fix are
+ECOs on the routed databases and leave the RTL as it is.
+
+One change has been made since. The flat timing report showed ``det<i>_ready`` reaching the
+clock-gate enables of the detector output buffers with a few picoseconds of setup slack at SS,
+so the buffer now keeps its two words in place behind a read and a write pointer (see the
+detector streams above). The tile's RTL is unchanged, and so is its frozen outline.

@@ -10,12 +10,14 @@ GTR_TILE_JSON ?= designs/gtr_tile.json
 GTR_TOP_JSON ?= designs/gtr_top.json
 
 flow_time = /usr/bin/time -f 'elapsed %e s, peak %M kB'
-# LEF and GDS of the cells, and of the hardened blocks at the top
+# LEF and GDS of the cells, and of the hardened blocks at the top; $(2) is vt for the recovered
+# top, which holds the recovered tile
+flow_tile_dir = build/gtr_tile$(if $(filter vt,$(1)),/vt)
 flow_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-  $(if $(filter gtr_top,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_LEF))
+  $(if $(filter gtr_top,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(call flow_tile_dir,$(2))/views/gtr_tile.lef)
 flow_gds = $(foreach flavor,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
-  $(if $(filter gtr_top,$(1)),build/gtr_tile/6_final.gds)
+  $(if $(filter gtr_top,$(1)),$(call flow_tile_dir,$(2))/6_final.gds)
 
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
@@ -62,15 +64,16 @@ build/$(1)/$(2)/6_final.odb build/$(1)/$(2)/6_final.def &: build/$(1)/eco/$(call
 	@tail -1 build/$(1)/logs/$(2)_final.log
 
 build/$(1)/$(2)/6_final.gds: build/$(1)/$(2)/6_final.def flow/scripts/stream.py $(3)
-	$$(call flow_stream,$(1),$$<,$$@,$(4),$(2)_gds)
+	$$(call flow_stream,$(1),$$<,$$@,$(4),$(2)_gds,$(2))
 endef
 
-# KLayout stream of a DEF; $(1) block, $(2) DEF, $(3) GDS, $(4) black boxes, $(5) log name
+# KLayout stream of a DEF; $(1) block, $(2) DEF, $(3) GDS, $(4) black boxes, $(5) log name,
+# $(6) vt for the recovered top
 define flow_stream
 	@mkdir -p build/$(1)/logs
 	@echo "$(1): $(5)"
 	@$(flow_time) $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(2) \
-	  -rd lef_files="$(call flow_lefs,$(1))" -rd gds_files="$(call flow_gds,$(1))" \
+	  -rd lef_files="$(call flow_lefs,$(1),$(6))" -rd gds_files="$(call flow_gds,$(1),$(6))" \
 	  -rd black_boxes="$(4)" -rd out_file=$(3).tmp -r flow/scripts/stream.py \
 	  > build/$(1)/logs/$(5).log 2>&1 || { tail -20 build/$(1)/logs/$(5).log; exit 1; }
 	@mv $(3).tmp $(3)
@@ -78,7 +81,7 @@ define flow_stream
 endef
 
 # Stages of one block; $(1) block, $(2) design JSON, $(3) inputs from other blocks, $(4) GDS of
-# hardened blocks, $(5) cells without layout
+# hardened blocks, $(5) cells without layout, $(6) views and GDS of the recovered hardened blocks
 define flow_block
 $(1)_settings := flow/scripts/common.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
   $(wildcard constraints/$(1)/*.sdc) $(3)
@@ -145,13 +148,14 @@ build/$(1)/eco/eco.sum: build/$(1)/6_final.odb flow-force
 	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/eco.tcl flow/$(1)/eco.tcl
 build/$(1)/eco/eco.odb: build/$(1)/eco/eco.sum
 	$$(call flow_run_openroad,$(1),eco,eco,$(ROUTE_THREADS))
-build/$(1)/vt/vt.sum: $(closed_$(1))/6_final.odb flow-force
-	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/vt_recovery.tcl flow/$(1)/eco.tcl
+build/$(1)/vt/vt.sum: $(closed_$(1))/6_final.odb $(6) flow-force
+	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) $(6) flow/scripts/vt_recovery.tcl flow/$(1)/eco.tcl
 build/$(1)/eco/vt_recovery.odb: export VT_INPUT_DIR = $(closed_$(1))
 build/$(1)/eco/vt_recovery.odb: build/$(1)/vt/vt.sum
 	$$(call flow_run_openroad,$(1),vt_recovery,vt_recovery)
 
-$(foreach variant,eco vt,$(eval $(call flow_eco_final,$(1),$(variant),$(4),$(5))))
+$(eval $(call flow_eco_final,$(1),eco,$(4),$(5)))
+$(eval $(call flow_eco_final,$(1),vt,$(if $(6),$(filter %.gds,$(6)),$(4)),$(5)))
 
 runs/pictures/$(1).png: $(closed_$(1))/6_final.gds flow/scripts/picture.py
 	@mkdir -p runs/pictures
@@ -174,8 +178,15 @@ picture_top_layer_gtr_top = 60
 TILE_LEF := build/gtr_tile/views/gtr_tile.lef
 TILE_VIEWS := $(TILE_LEF) $(foreach corner,SS TT FF,build/gtr_tile/views/gtr_tile_$(corner).lib)
 
+# The recovered tile's views, which the recovered top reads
+TILE_VT_VIEWS := $(foreach view,$(TILE_VIEWS),$(subst build/gtr_tile/,build/gtr_tile/vt/,$(view)))
+
 $(eval $(call flow_block,gtr_tile,$(GTR_TILE_JSON),,,))
-$(eval $(call flow_block,gtr_top,$(GTR_TOP_JSON),$(TILE_VIEWS),build/gtr_tile/6_final.gds,fakeram_256x64))
+$(eval $(call flow_block,gtr_top,$(GTR_TOP_JSON),$(TILE_VIEWS),build/gtr_tile/6_final.gds,fakeram_256x64,\
+  $(TILE_VT_VIEWS) build/gtr_tile/vt/6_final.gds))
+
+build/gtr_top/eco/vt_recovery.odb build/gtr_top/vt/6_final.odb build/gtr_top/vt/6_final.def: \
+  export TILE_VIEW_DIR = build/gtr_tile/vt/views
 
 build/gtr_tile/9_views.sum: build/gtr_tile/6_final.odb flow-force
 	@flow/scripts/hash_inputs.sh $@ $< $(gtr_tile_settings) flow/scripts/abstract.tcl
@@ -184,9 +195,17 @@ $(TILE_VIEWS) &: build/gtr_tile/9_views.sum
 	$(call flow_run_openroad_corner,gtr_tile,9_views_TT,abstract,TT)
 	$(call flow_run_openroad_corner,gtr_tile,9_views_FF,abstract,FF)
 
+build/gtr_tile/vt/9_views.sum: build/gtr_tile/vt/6_final.odb flow-force
+	@flow/scripts/hash_inputs.sh $@ $< $(gtr_tile_settings) flow/scripts/abstract.tcl
+$(TILE_VT_VIEWS) &: build/gtr_tile/vt/9_views.sum
+	$(call flow_run_openroad_corner,gtr_tile,9_views_vt_SS,abstract,SS)
+	$(call flow_run_openroad_corner,gtr_tile,9_views_vt_TT,abstract,TT)
+	$(call flow_run_openroad_corner,gtr_tile,9_views_vt_FF,abstract,FF)
+$(TILE_VT_VIEWS): export ABSTRACT_DIR = build/gtr_tile/vt
+
 # Stage targets
 .PHONY: tile-synth tile-floorplan tile-power tile-scan tile-global tile-place tile-cts tile-groute \
-  tile-route tile-final tile-gds tile-picture tile-abstract tile-views tile-eco tile-vt
+  tile-route tile-final tile-gds tile-picture tile-abstract tile-views tile-eco tile-vt tile-vt-views
 tile-synth: build/gtr_tile/1_synth.v
 tile-floorplan: build/gtr_tile/2_floorplan.odb
 tile-power: build/gtr_tile/3_power.odb
@@ -202,6 +221,7 @@ tile-picture: runs/pictures/gtr_tile.png
 tile-abstract: $(TILE_VIEWS)
 
 tile-views: $(TILE_VIEWS)
+tile-vt-views: $(TILE_VT_VIEWS)
 tile-eco: build/gtr_tile/eco/6_final.gds
 tile-vt: build/gtr_tile/vt/6_final.gds
 
@@ -245,10 +265,23 @@ tile-check: build/gtr_tile/5_2_place.odb
 top-check: build/gtr_top/5_2_place.odb
 	$(call flow_check,gtr_top,$<)
 
-# The check must fail on a database with one pin moved to the wrong edge.
+# The same targets on the closed databases, which make signoff runs
+.PHONY: tile-check-final top-check-final
+tile-check-final: $(closed_gtr_tile)/6_final.odb
+	$(call flow_check,gtr_tile,$<)
+
+top-check-final: $(closed_gtr_top)/6_final.odb
+	$(call flow_check,gtr_top,$<)
+
+# The check must fail on a database with one pin moved to the wrong edge, and on one whose
+# outline is not the frozen one.
 flow-check-fails: build/gtr_tile/5_1_global.odb
 	@mkdir -p build/gtr_tile/logs
 	@if DESIGN=gtr_tile DATABASE=$< MUTATE=pin_side $(OPENROAD) -threads $(FLOW_THREADS) -no_init \
 	  -no_splash -exit checks/floorplan.tcl > build/gtr_tile/logs/check_fails.log 2>&1; then \
 	  echo "the check passed a pin on the wrong edge"; exit 1; fi
 	@grep "^FAIL pins:sides" build/gtr_tile/logs/check_fails.log
+	@if DESIGN=gtr_tile DATABASE=$< MUTATE=outline $(OPENROAD) -threads $(FLOW_THREADS) -no_init \
+	  -no_splash -exit checks/floorplan.tcl > build/gtr_tile/logs/check_fails_outline.log 2>&1; then \
+	  echo "the check passed an outline that is not the frozen one"; exit 1; fi
+	@grep "^FAIL outline" build/gtr_tile/logs/check_fails_outline.log

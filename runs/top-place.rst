@@ -30,6 +30,6 @@ flow then had no setup repair before the clock tree. We added ``repair_timing -s
      - 29,908
 
 One endpoint is left, in the normalizer's second Newton product (``correction`` to
-``result_product_low``). It is inside the 5% goal of this milestone (47 ps) and is listed as
+``result_product_low``). It misses by less than 5% of the clock period (47 ps) and is listed as
 open. The die is 180.5 x 283.2 um with channels of 8.0 um; ``checks/floorplan.tcl`` passed 13 of
 13 items on this database. Not checked: routing, the clock tree, hold and IR drop.

@@ -29,3 +29,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline fixed at RTL freeze: 61.236 x 61.290 um, the 62% starting utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 3753.5

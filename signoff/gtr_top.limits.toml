@@ -83,3 +83,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 7.98
+
+# outline fixed at RTL freeze: 180.522 x 283.230 um, two columns of four tiles with 8 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 51130.0

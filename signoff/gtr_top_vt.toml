@@ -1,5 +1,5 @@
 # Halling-GTR top level after the Vt-recovery ECO: the base configuration with the ECO's database,
-# built on the base tile
+# which holds the recovered tile and is timed with the recovered tile's views
 include = "signoff/gtr_top.limits.toml"
 design = "designs/gtr_top.json"
 patience = 4
@@ -28,9 +28,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "gtr_tile"
-lef = "build/gtr_tile/views/gtr_tile.lef"
-gds = "build/gtr_tile/6_final.gds"
-lib = { slow = "build/gtr_tile/views/gtr_tile_SS.lib", typical = "build/gtr_tile/views/gtr_tile_TT.lib", fast = "build/gtr_tile/views/gtr_tile_FF.lib" }
+lef = "build/gtr_tile/vt/views/gtr_tile.lef"
+gds = "build/gtr_tile/vt/6_final.gds"
+lib = { slow = "build/gtr_tile/vt/views/gtr_tile_SS.lib", typical = "build/gtr_tile/vt/views/gtr_tile_TT.lib", fast = "build/gtr_tile/vt/views/gtr_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "gtr_tile/scan_in" = 0 }

@@ -1,7 +1,7 @@
-# gtr_tile floorplan: a square core at the starting utilization, signal pins on the spine edge
+# gtr_tile floorplan: the frozen square outline, signal pins on the spine edge
 
-# Core size from the scan netlist's area
-# Flops are counted at the area of their SDFH twins, which they become before placement.
+# The outline is fixed. The scan netlist's utilization of it is printed, counting flops at the
+# area of the SDFH twins that they become before placement.
 set cell_area 0.0
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
@@ -10,14 +10,12 @@ foreach inst [get_cells *] {
   }
   set cell_area [expr {$cell_area + [get_property [get_lib_cells */$master] area]}]
 }
-set site_width 0.054
-set row_height 0.270
-set side [expr {sqrt($cell_area / $core_utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin_um}]
-set die_height [expr {$core_height + 2 * $core_margin_um}]
-puts "cell area [format %.1f $cell_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"
+set die_width $die_width_um
+set die_height $die_height_um
+set core_width [expr {$die_width - 2 * $core_margin_um}]
+set core_height [expr {$die_height - 2 * $core_margin_um}]
+puts "cell area [format %.1f $cell_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um,\
+  utilization [format %.1f [expr {100.0 * $cell_area / ($core_width * $core_height)}]]%"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -10,7 +10,9 @@ set clock_port clk
 set clock_period_ps 941
 set vt_flavors {L SL R}
 
-# floorplan
+# floorplan: the outline frozen with the RTL, 62% starting utilization of its scan netlist
+set die_width_um 61.236
+set die_height_um 61.290
 set core_utilization 0.62
 set core_margin_um 0.54
 set pin_edge east

@@ -8,14 +8,15 @@ set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
-# Die from the tile size, on the row grid
-set site_width 0.054
-set row_height 0.270
-set die_width [expr {$west_strip_um + 2 * $tile_width + $spine_um + $east_strip_um}]
-set die_height [expr {$south_strip_um + 4 * $tile_height + 3 * $channel_um + $north_strip_um}]
-set die_width [expr {ceil($die_width / $site_width) * $site_width}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-puts "tile [format %.2f $tile_width] x [format %.2f $tile_height] um, die [format %.2f $die_width] x [format %.2f $die_height] um"
+# The outline is fixed, and the tile columns with their strips, channels and spine must fit it
+set needed_width [expr {$west_strip_um + 2 * $tile_width + $spine_um + $east_strip_um}]
+set needed_height [expr {$south_strip_um + 4 * $tile_height + 3 * $channel_um + $north_strip_um}]
+set die_width $die_width_um
+set die_height $die_height_um
+if {$needed_width > $die_width + 1e-6 || $needed_height > $die_height + 1e-6} {
+  error "tiles need [format %.3f $needed_width] x [format %.3f $needed_height] um, outline $die_width x $die_height um"
+}
+puts "tile [format %.3f $tile_width] x [format %.3f $tile_height] um, die $die_width x $die_height um"
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_um $core_margin_um \

@@ -4,16 +4,21 @@ set design gtr_top
 set design_json designs/gtr_top.json
 set black_boxes {gtr_tile}
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
+# The recovered top reads the recovered tile's views (TILE_VIEW_DIR).
+set tile_view_dir [expr {[info exists ::env(TILE_VIEW_DIR)] ? $::env(TILE_VIEW_DIR) : "build/gtr_tile/views"}]
 set macro_views [dict create \
   fakeram_256x64 [dict create lef $kit_dir/lef/fakeram_256x64.lef lib $kit_dir/lib/NLDM/fakeram_256x64.lib] \
-  gtr_tile [dict create lef build/gtr_tile/views/gtr_tile.lef lib build/gtr_tile/views/gtr_tile_CORNER.lib]]
+  gtr_tile [dict create lef $tile_view_dir/gtr_tile.lef lib $tile_view_dir/gtr_tile_CORNER.lib]]
 
 # synthesis
 set clock_port clk
 set clock_period_ps 941
 set vt_flavors {L SL R}
 
-# floorplan: strips around the two tile columns, channels between tiles, the spine between columns
+# floorplan: the outline frozen with the RTL, strips around the two tile columns, channels
+# between tiles, the spine between columns
+set die_width_um 180.522
+set die_height_um 283.230
 set west_strip_um 4.0
 set east_strip_um 6.0
 set south_strip_um 10.0

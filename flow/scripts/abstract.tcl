@@ -1,18 +1,22 @@
 # Views of the routed block: Liberty for one corner in each session, and the LEF
 # With several corners loaded, every view would get the slow clock-to-output.
 
+# A recovered database gives its own folder (ABSTRACT_DIR), and its views go under it.
+
 source flow/scripts/common.tcl
 set corner $::env(VIEW_CORNER)
+if {[info exists ::env(ABSTRACT_DIR)]} {
+  set build_dir $::env(ABSTRACT_DIR)
+}
 set view_dir $build_dir/views
 file mkdir $view_dir
 
 read_db $build_dir/6_final.odb
 read_libraries $corner
+read_spef $build_dir/6_final_$corner.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints $sdc_abstract
-source $platform_dir/setRC.tcl
-read_spef $build_dir/6_final_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib.tmp
 file rename -force $view_dir/${design}_$corner.lib.tmp $view_dir/${design}_$corner.lib

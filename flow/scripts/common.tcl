@@ -80,8 +80,10 @@ proc read_corner_libraries {corners} {
 }
 
 # Once the tree is built, the SDC's port budgets count from the mean clock arrival, so the
-# clock is propagated before the SDC is read.
-proc load_stage {db {corners {}}} {
+# clock is propagated before the SDC is read. On an extracted database the SPEF of each corner
+# (spef_dir/6_final_CORNER.spef) is read first, because the SDC picks the register nearest the
+# mean arrival as the budgets' reference pin, and sign-off picks it on the extracted layout.
+proc load_stage {db {corners {}} {spef_dir {}}} {
   global timing_corner platform_dir sdc_flow
   read_db $db
   if {[llength $corners]} {
@@ -90,6 +92,11 @@ proc load_stage {db {corners {}}} {
     read_libraries $timing_corner
   }
   set_flow_dont_use
+  if {$spef_dir ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef_dir/6_final_$corner.spef
+    }
+  }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -7,10 +7,7 @@ set ::clock_tree_built 1
 set eco_dir $build_dir/eco
 file mkdir $eco_dir
 
-load_stage $build_dir/6_final.odb $repair_corners
-foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/6_final_$corner.spef
-}
+load_stage $build_dir/6_final.odb $repair_corners $build_dir
 report_stage eco_before
 
 # Cells as they stand, to find what the round touches

@@ -10,7 +10,9 @@ if {[info exists ::env(FINAL_DIR)]} {
   set report_dir $build_dir/reports
   file mkdir $report_dir
 }
-load_stage $input $repair_corners
+read_db $input
+read_corner_libraries $repair_corners
+set_flow_dont_use
 
 # Database and DEF come first, because extraction drops the router's patches.
 write_db $build_dir/6_final.odb
@@ -23,7 +25,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 write_verilog -remove_cells [dict keys $physical] $build_dir/6_final.v
-write_sdc $build_dir/6_final.sdc
 
 # ASAP7 has one set of extraction rules, so the corners' SPEF files are equal.
 define_process_corner -ext_model_index 0 X
@@ -34,6 +35,13 @@ foreach corner {SS TT FF} {
 foreach corner $repair_corners {
   read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
+
+# The constraints follow the parasitics, as in sign-off, so that the port budgets refer to the
+# register that sits nearest the mean clock arrival on the extracted layout.
+set_propagated_clock [all_clocks]
+read_constraints $sdc_flow
+source flow/$design/clock.tcl
+write_sdc $build_dir/6_final.sdc
 
 report_clock_skew -digits 1 > $report_dir/8_final_skew.rpt
 foreach corner $repair_corners {

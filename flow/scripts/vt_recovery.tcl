@@ -11,10 +11,7 @@ file mkdir $eco_dir
 set corners {SS FF TT}
 # The closed database: the final stage's, or the timing ECO's where a block has one (VT_INPUT_DIR)
 set input_dir [expr {[info exists ::env(VT_INPUT_DIR)] ? $::env(VT_INPUT_DIR) : $build_dir}]
-load_stage $input_dir/6_final.odb $corners
-foreach corner $corners {
-  read_spef -corner $corner $input_dir/6_final_$corner.spef
-}
+load_stage $input_dir/6_final.odb $corners $input_dir
 
 proc leakage_mw {} {
   utl::teeStringBegin
