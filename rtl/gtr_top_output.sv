@@ -20,7 +20,6 @@ module gtr_top_output (
   logic        tail_valid;
   logic        read_entry;
   logic        write_entry;
-  logic [63:0] entry_data [2];
   logic        transfer;
 
   assign transfer = head_valid && det_ready;
@@ -55,23 +54,35 @@ module gtr_top_output (
   end
 
   // entry data
-  for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
-    logic entry_clk;
+  logic        first_clk;
+  logic        second_clk;
+  logic [63:0] first_data;
+  logic [63:0] second_data;
 
-    gtr_clock_gate u_gate (
-      .clk(clk),
-      .enable(capture && write_entry == 1'(entry)),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
+  gtr_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(capture && !write_entry),
+    .test_enable(scan_en),
+    .gated_clk(first_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      entry_data[entry] <= read_data;
-    end
+  gtr_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(capture && write_entry),
+    .test_enable(scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_data <= read_data;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_data <= read_data;
   end
 
   assign det_valid = head_valid;
-  assign det_data = entry_data[read_entry];
+  assign det_data = read_entry ? second_data : first_data;
   assign occupancy = {1'b0, head_valid} + {1'b0, tail_valid};
 
   // The read rule leaves room for every capture, and the pointers differ
