@@ -21,6 +21,7 @@ bench:
 -include flow/flow.mk
 -include flow/handoff.mk
 -include checks/checks.mk
+-include flow/report.mk
 
 # The whole sign-off from a clean checkout: both levels, the top's timing ECO, both Vt
 # recoveries, the four sign-off configurations and the project's own checks. Run it as

@@ -11,6 +11,7 @@ mkdir -p "$log"
 top_cores=${TOP_CORES:-6}
 tile_cores=${TILE_CORES:-4}
 early_cores=${EARLY_CORES:-1}
+mutant_cores=${MUTANT_CORES:-1}
 export FLOW_THREADS=${FLOW_THREADS:-2}
 
 # Every step writes NAME.log, then its exit status and seconds to NAME.status.
@@ -59,7 +60,10 @@ run model_check "$PYTHON" model/check_model.py &
 run generated generated_up_to_date
 function_checks=lock,design,bench,mutants,coverage
 
-run function_top signoff_run function_top signoff/gtr_top.toml --only $function_checks -j "$top_cores" &
+# The top's mutant proofs run Yosys processes of about 22 GB each, one for each core given, so
+# they wait until every other step has finished and then run on one core, which keeps them within
+# the machine's memory.
+run function_top signoff_run function_top signoff/gtr_top.toml --only lock,design,bench,coverage -j "$top_cores" &
 run function_tile signoff_run function_tile signoff/gtr_tile.toml --only $function_checks -j "$tile_cores" &
 run fourstate bash tb/fourstate.sh &
 
@@ -82,8 +86,17 @@ run fourstate bash tb/fourstate.sh &
 } &
 
 # Results in a fixed order, each as soon as it is known
-steps="model_check generated function_top function_tile fourstate tile_flow floorplan_check
+first_steps="model_check generated function_top function_tile fourstate tile_flow floorplan_check
   floorplan_check_fails early_tile top_synth early_top"
+{
+  for name in $first_steps; do
+    while [ ! -f "$log/$name.status" ]; do
+      sleep 5
+    done
+  done
+  run mutants_top signoff_run mutants_top signoff/gtr_top.toml --only mutants -j "$mutant_cores"
+} &
+steps="$first_steps mutants_top"
 passed=0
 failed=0
 for name in $steps; do
