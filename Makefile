@@ -24,7 +24,7 @@ bench:
 -include flow/report.mk
 
 # The whole sign-off from a clean checkout: both levels, the top's timing ECO, both Vt
-# recoveries, the four sign-off configurations and the project's own checks. Run it as
+# recoveries, the four sign-off configurations, the project's own checks and the hand-off views. Run it as
 # make -k -j 3 signoff, so that the tile's checks go on while the top is built. Every run and
 # check writes its status to build/signoff/status, goes ahead when another fails, and the
 # target fails at the end if any did. The top's two sign-off runs go one after the other,
@@ -88,8 +88,12 @@ own-ir_vt: signoff-gtr_tile_vt signoff-gtr_top_vt
 	$(call signoff_step,own_ir_vt,$(PYTHON) checks/ir_sum.py --tile build/signoff/gtr_tile_vt/report.json \
 	  --top build/signoff/gtr_top_vt/report.json)
 
-signoff: $(foreach config,$(signoff_configs),signoff-$(config)) $(foreach check,$(own_checks),own-$(check))
-	@failed=0; for name in $(signoff_configs) $(foreach check,$(own_checks),own_$(check)); do \
+# The hand-off views of both recovered levels, once their databases are built
+own-handoff: build/gtr_tile/vt/6_final.gds build/gtr_top/vt/6_final.gds
+	$(call signoff_step,own_handoff,$(MAKE) --no-print-directory handoff)
+
+signoff: $(foreach config,$(signoff_configs),signoff-$(config)) $(foreach check,$(own_checks),own-$(check)) own-handoff
+	@failed=0; for name in $(signoff_configs) $(foreach check,$(own_checks),own_$(check)) own_handoff; do \
 	  code=$$(cat $(status_dir)/$$name 2>/dev/null || echo missing); echo "$$name: exit $$code"; \
 	  test "$$code" = 0 || failed=$$((failed + 1)); done; \
 	  echo "signoff: $$failed runs failed"; test $$failed -eq 0
