@@ -98,7 +98,8 @@ Bench runs
    * - ``rounding,track_errors``
      - filter sums on exact ties of both signs and at both saturation limits; wrong track fields
    * - ``backpressure``
-     - overflow with drops, marker groups and a slip in the first word after a drop
+     - overflow with drops, marker groups and a slip in the first word after a drop; then the
+       ``handshake`` case and the handshake resets below, in the same run
    * - ``latency``
      - the loop latency measured at the ports to the last of the 32 tracks, at most 18 cycles
        (``FIGURE loop_latency_cycles``)
@@ -112,6 +113,25 @@ Bench runs
      - every register: defaults, read-back, writes while running, read-only and unlisted
        addresses; where a stream stops when the run bit falls; the ``limits`` and
        ``loop_limits`` cases against the model
+
+The ``handshake`` case changes ``det<i>_ready`` in every cycle. Every stream toggles for 300
+cycles (odd streams opposite to even ones), ready then stays rare for 1,100 cycles so that each
+SRAM holds more than 150 words, and the backlog drains while every stream toggles again, each
+starting a cycle after the one before. After a second backlog the ready mask takes a new random
+value in every cycle. The generator checks that these stretches change in every cycle and that
+nothing is dropped, and the bench requires, on every stream, at least 100 words taken in the
+cycle in which ready rose after a wait and 100 followed at once by the next word. The handshake
+resets drive ready to known values on every stream at each reset release: 25 configuration
+resets alone during the handshake case, with a register read in the first cycle after each, and
+the core reset alone and both resets together with each ready phase, with the buffers full when
+the reset comes, ``det<i>_valid`` low in the first two cycles and a model-exact replay of the
+case afterwards. Every stream must see ready high and low in each of the first two cycles after
+every kind of reset. A copy of the output buffer whose read pointer ignores a low ready in the
+first cycle after a reset failed the handshake resets (a stale word from before the reset), and
+one that holds its read pointer when a transfer empties it failed the handshake case. Because
+``det<i>_valid`` stays low until a new word is read after a core reset, no transfer can happen
+in the first cycle after it, so a buffer that ignores ready in that cycle alone cannot be told
+apart.
 
 Every run compares with the model wherever a case is used, and checks the final FREQ, DROPS,
 WEIGHT_ZERO and STATUS values. The four-state run (``tb/fourstate.sh``, Icarus) holds every control

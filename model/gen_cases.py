@@ -596,6 +596,57 @@ def case_backpressure():
     return case, drain, result
 
 
+def case_handshake():
+    """Detector ready that changes in every cycle, with and without a backlog in the SRAM.
+
+    Ready toggles with a phase that alternates from stream to stream, and later the ready mask
+    takes a new random value in every cycle. Before each of these, rare ready cycles let every
+    SRAM collect a backlog, so that the output buffers then run full while ready changes. The
+    toggling after the first backlog starts one cycle later on each stream, so the streams begin
+    to drain at different points of the word pattern.
+    """
+    epsilon = 0.003
+    cycles = 3400
+    toggle = range(1400, 2100)
+    shuffle = range(2700, cycles)
+    writes = [(model.TRACK_LOOP, TUNED_TRACK_LOOP), (model.GLOBAL_LOOP, TUNED_GLOBAL_LOOP),
+              (model.FREQ_INIT, freq_word(epsilon))]
+    case = Case("handshake", cycles, writes, 115)
+    rng = case.rng
+
+    # toggling and rare ready, per stream
+    ready = [[0] * cycles for _ in range(model.TILES)]
+    for i in range(model.TILES):
+        for c in range(shuffle.start):
+            if c < 300 or toggle.start + i <= c < toggle.stop:
+                ready[i][c] = (c + i) & 1
+            else:
+                ready[i][c] = 1 if rng.random() < 0.02 else 0
+    for c in range(shuffle.start):
+        case.stim.ready[c] = sum(ready[i][c] << i for i in range(model.TILES))
+
+    # a new mask in every cycle, drawn evenly from the 255 that differ from the last
+    for c in shuffle:
+        mask = int(rng.integers(0, 255))
+        previous = case.stim.ready[c - 1]
+        case.stim.ready[c] = mask + 1 if mask >= previous else mask
+
+    tracks = case.tracks(cycles // 4, epsilon)
+    case.fill_all([track.adc() for track in tracks])
+    drain, result = settle(case)
+
+    masks = case.stim.ready
+    changing = [c for c in range(1, cycles) if masks[c] != masks[c - 1]]
+    case.check(all(c in changing for c in range(1, 300)), "the mask changes in every cycle of the first toggling")
+    case.check(all(masks[c] ^ masks[c - 1] == 0xFF for c in range(toggle.start + 8, toggle.stop)),
+               "every stream toggles in the second toggling")
+    case.check(all(c in changing for c in shuffle), "the mask changes in every cycle of the random stretch")
+    case.check(sum(result.drops) == 0, "no word is dropped")
+    for i in range(model.TILES):
+        case.check(result.buffers[i].max_level > 150, f"stream {i} holds a backlog of over 150 words")
+    return case, drain, result
+
+
 def case_weights():
     """Every weight zero in heavy noise, then a single live track."""
     samples = 375
@@ -865,6 +916,7 @@ CASE_BUILDERS = {
     "slips": case_slips,
     "rounding": case_rounding,
     "backpressure": case_backpressure,
+    "handshake": case_handshake,
     "weights": case_weights,
     "track_errors": case_track_errors,
     "latency": case_latency,

@@ -246,6 +246,12 @@ module gtr_tb;
   logic [7:0] last_ready = '0;
   logic [63:0] last_data [STREAMS] = '{default: '0};
 
+  // words taken in the cycle in which ready rose after they had waited, and transfers with the
+  // next word valid in the following cycle
+  int waited_transfers [STREAMS] = '{default: 0};
+  int continued_transfers [STREAMS] = '{default: 0};
+  logic [7:0] last_transfer = '0;
+
   function automatic int stimulus_now();
     return int'(core_cycle - stimulus_base);
   endfunction
@@ -278,6 +284,10 @@ module gtr_tb;
     discarded_count = 0;
     first_discard_cycle = -1;
     word_mismatches = 0;
+    for (int i = 0; i < STREAMS; i++) begin
+      waited_transfers[i] = 0;
+      continued_transfers[i] = 0;
+    end
   endfunction
 
   function automatic string word_text(input logic [63:0] word);
@@ -345,6 +355,20 @@ module gtr_tb;
       last_valid[i] <= det_valid[i];
       last_ready[i] <= det_ready[i];
       last_data[i] <= det_data[i];
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int i = 0; i < STREAMS; i++) begin
+      if (checks_armed && rst_n && edges_low == 0) begin
+        if (det_valid[i] && det_ready[i] && last_valid[i] && !last_ready[i]) begin
+          waited_transfers[i]++;
+        end
+        if (last_transfer[i] && det_valid[i]) begin
+          continued_transfers[i]++;
+        end
+      end
+      last_transfer[i] <= det_valid[i] && det_ready[i];
     end
   end
 
@@ -538,11 +562,14 @@ module gtr_tb;
   // Mode 0 is idle, 1 sends tracks in order, 2 sends anything, 3 sends only track 1 so every sample is
   // discarded. Modes 4 (track 0 only) and 5 (tracks in order) send a stamp instead of a sample: the
   // epoch bit and the low 9 bits of the cycle in which the bench drives it. Ready is held at the
-  // stream's level, or random when ready_random is set.
+  // stream's level, random when ready_random is set, or toggled in every cycle when ready_toggle is
+  // set, with the phase of odd streams opposite to that of even ones.
   bit traffic_on = 1'b0;
   int traffic_mode [STREAMS] = '{default: 0};
   logic [7:0] traffic_ready = '1;
   bit ready_random = 1'b0;
+  bit ready_toggle = 1'b0;
+  bit toggle_phase = 1'b0;
   int traffic_track [STREAMS] = '{default: 0};
   bit traffic_epoch = 1'b0;
   logic [1:0] stamped_track [512];
@@ -580,7 +607,13 @@ module gtr_tb;
             smp_data_drive[i] <= '0;
           end
         endcase
-        det_ready_drive[i] <= ready_random ? 1'($urandom) : traffic_ready[i];
+        if (ready_random) begin
+          det_ready_drive[i] <= 1'($urandom);
+        end else if (ready_toggle) begin
+          det_ready_drive[i] <= 1'(i) ^ core_cycle[0] ^ toggle_phase;
+        end else begin
+          det_ready_drive[i] <= traffic_ready[i];
+        end
       end
     end
   end
@@ -596,6 +629,8 @@ module gtr_tb;
       smp_data_drive[i] <= '0;
     end
     ready_random = 1'b0;
+    ready_toggle = 1'b0;
+    toggle_phase = 1'b0;
     traffic_ready = '1;
     traffic_epoch = 1'b0;
   endtask
@@ -887,6 +922,7 @@ module gtr_tb;
       end
       "slips": check_slips();
       "backpressure": check_backpressure(status);
+      "handshake": check_handshake();
       "weights": begin
         if (!all_weights_zero_seen || !single_live_track_seen) begin
           fail($sformatf("WEIGHT_ZERO was not seen all set and then with one live track (%0d, %0d)",
@@ -1094,6 +1130,61 @@ module gtr_tb;
     end
     if (slips_after == 0) begin
       fail("no data word right after a marker group carries a slip, so the case does not show the flag kept");
+    end
+  endtask
+
+  // handshake: ready patterns of the case, words taken as ready rises and back to back
+  task automatic check_handshake();
+    logic [7:0] change;
+    int changing;
+    int longest_changing;
+    int toggling;
+    int longest_toggling;
+    int shortest_toggling;
+    int fewest_waited;
+    int fewest_continued;
+
+    changing = 0;
+    longest_changing = 0;
+    for (int n = 1; n < stimulus_cycles; n++) begin
+      change = stimulus[n][135:128] ^ stimulus[n - 1][135:128];
+      changing = change != '0 ? changing + 1 : 0;
+      if (changing > longest_changing) begin
+        longest_changing = changing;
+      end
+    end
+
+    shortest_toggling = stimulus_cycles;
+    fewest_waited = waited_transfers[0];
+    fewest_continued = continued_transfers[0];
+    for (int i = 0; i < STREAMS; i++) begin
+      toggling = 0;
+      longest_toggling = 0;
+      for (int n = 1; n < stimulus_cycles; n++) begin
+        toggling = stimulus[n][128 + i] != stimulus[n - 1][128 + i] ? toggling + 1 : 0;
+        if (toggling > longest_toggling) begin
+          longest_toggling = toggling;
+        end
+      end
+      if (longest_toggling < shortest_toggling) begin
+        shortest_toggling = longest_toggling;
+      end
+      if (waited_transfers[i] < fewest_waited) begin
+        fewest_waited = waited_transfers[i];
+      end
+      if (continued_transfers[i] < fewest_continued) begin
+        fewest_continued = continued_transfers[i];
+      end
+      if (waited_transfers[i] < 100 || continued_transfers[i] < 100) begin
+        fail($sformatf("stream %0d: %0d words taken as ready rose after a wait, %0d followed at once by the next; 100 of each are needed",
+                       i, waited_transfers[i], continued_transfers[i]));
+      end
+    end
+    $display("handshake: ready toggles for %0d cycles in a row on every stream and the mask changes for %0d; per stream at least %0d words taken as ready rose after a wait, %0d followed at once by the next",
+             shortest_toggling, longest_changing, fewest_waited, fewest_continued);
+    if (shortest_toggling < 500 || longest_changing < 600) begin
+      fail($sformatf("the handshake case toggles ready for only %0d cycles or changes the mask for only %0d",
+                     shortest_toggling, longest_changing));
     end
   endtask
 
@@ -1660,6 +1751,173 @@ module gtr_tb;
     end
   endtask
 
+  // Ready in the first two core cycles after a reset ends, per kind of reset (core, configuration, both)
+  // and stream, as bits {second cycle high, second cycle low, first cycle high, first cycle low}. The
+  // first cycle is the one in which the reset input rises.
+  logic [3:0] release_ready [3][STREAMS];
+  int release_transfers [STREAMS];
+  int release_holds [STREAMS];
+
+  // Called at the release. Only a configuration reset leaves words behind to move.
+  task automatic observe_release(input int kind);
+    for (int k = 0; k < 2; k++) begin
+      if (k > 0) begin
+        @(negedge clk);
+      end
+      for (int i = 0; i < STREAMS; i++) begin
+        release_ready[kind][i][2 * k + int'(det_ready[i])] = 1'b1;
+        if (kind == 1 && k == 0 && det_valid[i] === 1'b1) begin
+          if (det_ready[i]) begin
+            release_transfers[i]++;
+          end else begin
+            release_holds[i]++;
+          end
+        end
+        if (kind != 1 && det_valid[i] !== 1'b0) begin
+          fail($sformatf("det%0d_valid is high in cycle %0d after a core reset", i, k));
+        end
+      end
+    end
+  endtask
+
+  // A falling clk edge after which core_cycle has the given parity. Ready from the toggling traffic
+  // then has a known value on every stream at a release there.
+  task automatic wait_release_edge(input bit parity);
+    do begin
+      @(negedge clk);
+    end while (core_cycle[0] != parity);
+  endtask
+
+  task automatic run_handshake_resets();
+    int fewest_transfers;
+    int fewest_holds;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int i = 0; i < STREAMS; i++) begin
+        release_ready[kind][i] = '0;
+        release_transfers[i] = 0;
+        release_holds[i] = 0;
+      end
+    end
+    arm_watchdog(20000);
+    full_reset();
+    handshake_configuration_resets();
+    for (int both = 0; both < 2; both++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        handshake_core_reset(both[0], phase[0]);
+      end
+    end
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int i = 0; i < STREAMS; i++) begin
+        if (release_ready[kind][i] != 4'hF) begin
+          fail($sformatf("stream %0d: ready took only the values %b in the first two cycles after a %0s reset", i,
+                         release_ready[kind][i], kind == 0 ? "core" : kind == 1 ? "configuration" : "combined"));
+        end
+      end
+    end
+    fewest_transfers = release_transfers[0];
+    fewest_holds = release_holds[0];
+    for (int i = 0; i < STREAMS; i++) begin
+      if (release_transfers[i] == 0 || release_holds[i] == 0) begin
+        fail($sformatf("stream %0d: %0d words moved and %0d held in the first cycle after a configuration reset",
+                       i, release_transfers[i], release_holds[i]));
+      end
+      fewest_transfers = release_transfers[i] < fewest_transfers ? release_transfers[i] : fewest_transfers;
+      fewest_holds = release_holds[i] < fewest_holds ? release_holds[i] : fewest_holds;
+    end
+    $display("handshake resets: at least %0d words moved and %0d held per stream in the first cycle after a configuration reset",
+             fewest_transfers, fewest_holds);
+  endtask
+
+  // Configuration resets throughout the handshake case, each released at a falling clk edge of
+  // alternate parity and followed by a read in its first cycle. The streams must not notice.
+  task automatic handshake_configuration_resets();
+    logic [31:0] value;
+    bit acknowledged;
+    int resets;
+    arm_watchdog(60000);
+    core_reset(8);
+    stimulus_base = 0;
+    resets = 0;
+    fork
+      replay_workload(STIMULUS_DEPTH, 1'b0, "handshake");
+      begin
+        wait_stimulus_cycle(20);
+        while (stimulus_now() < stimulus_cycles - 100) begin
+          @(negedge cfg_clk);
+          cfg_rst_n = 1'b0;
+          repeat (4) @(posedge cfg_clk);
+          @(negedge cfg_clk);
+          wait_release_edge(1'(resets));
+          cfg_rst_n = 1'b1;
+          fork
+            observe_release(1);
+            register_transfer(1'b0, ADDRESS_ID, '0, value, acknowledged);
+          join
+          if (!acknowledged || value !== ID_VALUE) begin
+            fail($sformatf("first access after a configuration reset: ID reads %h", value));
+          end
+          resets++;
+        end
+      end
+    join
+    register_expect(ADDRESS_STATUS, STATUS_RUNNING, '1, "STATUS after configuration resets in the handshake case");
+    $display("handshake resets: %0d configuration resets during the handshake case: done", resets);
+  endtask
+
+  // A core reset, or both resets, in mid-traffic with full buffers. Ready toggles through the reset and
+  // the cycles after it, with the phase given, and the handshake case is then replayed against the model.
+  task automatic handshake_core_reset(input bit both, input bit phase);
+    logic [31:0] value;
+    bit acknowledged;
+    arm_watchdog(60000);
+    core_reset(8);
+    start_running();
+    @(negedge clk);
+    for (int i = 0; i < STREAMS; i++) begin
+      traffic_mode[i] = 1;
+    end
+    traffic_ready = '0;
+    traffic_on = 1'b1;
+    repeat (300 + int'($urandom_range(0, 100))) @(posedge clk);
+    toggle_phase = phase;
+    ready_toggle = 1'b1;
+    repeat (int'($urandom_range(1, 40))) @(posedge clk);
+
+    // The core reset lasts at least 8 cycles and the configuration reset at least 4 cfg_clk cycles.
+    @(negedge cfg_clk);
+    fork
+      begin
+        rst_n = 1'b0;
+        repeat (9) @(posedge clk);
+        wait_release_edge(1'b0);
+        rst_n = 1'b1;
+        observe_release(both ? 2 : 0);
+      end
+      begin
+        if (both) begin
+          cfg_rst_n = 1'b0;
+          repeat (4) @(posedge cfg_clk);
+          @(negedge cfg_clk);
+          wait_release_edge(1'b0);
+          cfg_rst_n = 1'b1;
+          fork
+            observe_release(2);
+            register_transfer(1'b0, ADDRESS_CTRL, '0, value, acknowledged);
+          join
+          if (!acknowledged || value !== 32'h0) begin
+            fail($sformatf("first access after both resets: CTRL reads %h", value));
+          end
+        end
+      end
+    join
+    repeat (40) @(posedge clk);
+    traffic_stop();
+    replay_workload(STIMULUS_DEPTH, 1'b0, "handshake");
+    $display("handshake resets: %0s with ready phase %0d, then the handshake case: done",
+             both ? "both resets" : "core reset", phase);
+  endtask
+
   // registers
   task automatic run_registers();
     logic [31:0] value;
@@ -1996,9 +2254,21 @@ module gtr_tb;
         start = n + 1;
         current_test = name;
         $display("test %s", name);
+        // The back-pressure run also holds the two handshake tests, because the bench allows
+        // twelve runs and every one is taken.
         case (name)
           "resets": run_resets();
+          "handshake_resets": run_handshake_resets();
           "registers": run_registers();
+          "backpressure": begin
+            run_case(name);
+            current_test = "handshake";
+            $display("test %s", current_test);
+            run_case(current_test);
+            current_test = "handshake_resets";
+            $display("test %s", current_test);
+            run_handshake_resets();
+          end
           default: run_case(name);
         endcase
       end
