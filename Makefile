@@ -22,6 +22,7 @@ bench:
 -include flow/handoff.mk
 -include checks/checks.mk
 -include flow/report.mk
+-include formal/formal.mk
 
 # The whole sign-off from a clean checkout: both levels, the top's timing ECO, both Vt
 # recoveries, the four sign-off configurations, the project's own checks and the hand-off views. Run it as

@@ -225,11 +225,13 @@ equivalent stayed survivors there. The survivors of the first runs, and what ans
        three data words (``gtr_top_buffer.sv:70``)
      - marker groups on every stream, ``resets`` run
    * - tile 94
-     - the detector's decision ring loses its reset (``gtr_tile_detector.sv:81``)
-     - none, see below
+     - entry 2 of the detector's decision ring keeps its value through a reset
+       (``gtr_tile_detector.sv:81``)
+     - formal proof, see below
    * - tile 106, top 99
-     - the filter's slip direction and occupied bits lose their reset (``gtr_tile_filter.sv:128``)
-     - none, see below
+     - the filter's slip direction bits (tile 106), or its occupied bits in tile 6 (top 99), lose
+       their reset (``gtr_tile_filter.sv:128``)
+     - formal proof, see below
    * - top 5, 90, 93, 100
      - the reset write of the count, state, decision or window ring enabled in every cycle, or
        its reset condition held at 1
@@ -238,19 +240,9 @@ equivalent stayed survivors there. The survivors of the first runs, and what ans
      - the tail register of output buffer 7 loads without a capture (``gtr_top_output.sv:27``)
      - none, see below
 
-The others change no output. Tile 94 and 106 and top 99 stay survivors. The prover showed the
-rest equivalent in the runs of the top's draw that it finished:
+The others change no output. The prover showed these equivalent in the runs of the top's draw
+that it finished:
 
-- Tile 94. The decision ring holds the previous decision ``a`` of each track. It is used only
-  in ``y(n) a(n-1)``, and the first sample of every track after a reset interpolates to 0,
-  because the delay line's fill count is reset and the window of the first sample lies wholly
-  before it (``b`` is 1 or 2 then). So a decision kept through a reset is always multiplied by 0,
-  and the ring then holds the first sample's own decision.
-- Tile 106 and top 99. The filter's side band shifts in every cycle of a reset, because every
-  clock gate's enable includes the reset, and P1 is cleared at the first reset edge. After six
-  reset cycles every side band stage holds 0, whether its own reset acts or not. The core reset
-  is at least 8 cycles long at the tile (the specification's minimum), so no reset that the
-  specification allows tells them apart. The prover takes any reset length, so it leaves them.
 - Top 5, 90, 93 and 100. Each ring's reset branch writes every entry, and in any cycle out of
   reset the shift branch writes every entry too, after it. A reset write that also acts out of
   reset is therefore always overwritten. The tile's draw proves the same change equivalent for
@@ -258,6 +250,113 @@ rest equivalent in the runs of the top's draw that it finished:
 - Top 16. An extra load of the tail register happens only when the head holds a word, no word
   leaves and the tail is empty. The tail is marked valid only by a capture in the same cycle,
   which loads it again, so the extra value is never read.
+
+Tile 94, tile 106 and top 99 change no output under any reset that the specification allows,
+so no test can kill them, and the prover leaves them. We prove them with ``make formal``
+(``formal/run.sh``). The script writes each mutant as a copy of its RTL file under
+``build/formal/``, with the module renamed, and runs SymbiYosys on a miter of the original and
+the mutant. Every miter contains the tile's own pin registers (``gtr_tile_input``) driven from
+free inputs, holds ``scan_en`` at 0, and starts from the all-zero state, as the prover does. It
+assumes the core reset rule at the tile's ``rst_n``: low for at least the specification's
+minimum of 8 cycles at the start and every time it falls. The ICG cells are modelled as clock
+enables (``formal/clock_enables.tcl``), which is exact while the test enable is 0. The residual
+from the loops, and the delay line where its contents do not matter, are left free, so a proof
+holds for any value that they can take.
+
+- Tile 94. The mutant drops the reset write of entry 2 of the decision ring, so that entry
+  keeps its decision through a reset. A kept decision ``a(n-1)`` is only used in
+  ``y(n) a(n-1)``, and the first sample of every track after a reset interpolates to 0, because
+  the delay line's fill count is reset and the first window lies wholly before it. Step 1 runs
+  the pin registers, phase stage, delay line and filter as written, and proves that samples 1
+  to 4 after a reset, the first of each track, reach P6 as 0, and that P6 is occupied from the
+  sixth accepted sample on. Lemmas carry the zeros through the stages (window, tap samples,
+  products, group sums, sum). Step 2 feeds the original and the mutated detector from free
+  inputs that keep to step 1, and proves every detector output equal in every cycle. Both steps
+  also pass with a reset of one cycle, so this mutant does not depend on the reset length.
+- Tile 106 and top 99. Tile 106 drops the reset of the filter's slip direction stages, top 99
+  that of its occupied stages. The side band shifts in every cycle of a reset, because every
+  clock gate's enable includes the reset, and P1 is cleared at the first reset edge, so after
+  six reset cycles every stage holds 0 whether its own reset acts or not. Step 1 runs both
+  filters behind the pin registers and the phase stage, and proves the tile outputs ``ipo_*``
+  and the sample to the detector equal in every cycle, and the side band to the detector equal
+  outside reset. Step 2 proves that the detector reads no side band during a reset: two
+  detectors that get the same sample, the same side band outside reset and any side band during
+  reset give the same outputs. Step 1 also passes with a 6-cycle reset and fails with 5, so the
+  specification's minimum leaves two cycles of margin. The proof of tile 106 does not cover
+  top 99, which changes other bits, so top 99 has its own task. Its mutant sits in the filter of
+  tile 6, which is the same ``gtr_tile_filter``. The top's reset reaches each tile through plain
+  registers only (the synchronizer, the centre stage and the row stage), so a tile's ``rst_n``
+  is low for as many cycles as the synchronizer samples the top's pin low, and the tile proof
+  holds in the top.
+
+The target runs thirteen tasks. The first nine must pass and the last four, each on a bad
+input, must fail, or the target fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - what it checks
+     - engine
+     - result
+   * - ``tile94_front``
+     - tile 94, step 1
+     - smtbmc with yices, k-induction of depth 3
+     - PASS
+   * - ``tile94``
+     - tile 94, step 2
+     - abc ``scorr`` and ``pdr``
+     - PASS, frame 17
+   * - ``tile106``
+     - tile 106, step 1
+     - abc ``scorr`` and ``pdr``
+     - PASS, frame 18
+   * - ``top99``
+     - top 99, step 1
+     - abc ``scorr`` and ``pdr``
+     - PASS, frame 17
+   * - ``side_band``
+     - tile 106 and top 99, step 2
+     - abc ``scorr`` and ``pdr``
+     - PASS, frame 4
+   * - ``tile94_front_one``, ``tile94_one``
+     - tile 94, steps 1 and 2, with a reset of one cycle
+     - as ``tile94_front`` and ``tile94``
+     - PASS
+   * - ``tile106_six``, ``top99_six``
+     - tile 106 and top 99, step 1, with a reset of 6 cycles
+     - abc ``scorr`` and ``pdr``
+     - PASS
+   * - ``tile94_front_fill``
+     - step 1, without the lemmas, with the delay line's fill count kept through a reset
+     - abc ``bmc3``, depth 50
+     - FAIL at step 29, ``sample_p6`` not 0
+   * - ``tile94_sample``
+     - step 2 with entry 2 of the sample ring reset to 1 instead of 0
+     - abc ``bmc3``, depth 50
+     - FAIL at step 18, ``phase_error_p8``
+   * - ``tile106_short``
+     - tile 106, step 1, with a reset of 5 cycles
+     - abc ``bmc3``, depth 50
+     - FAIL at step 47, ``ipo_slip_dir``
+   * - ``side_band_read``
+     - step 2 with a detector whose ``occupied_p7`` loads during a reset
+     - abc ``bmc3``, depth 50
+     - FAIL at step 11, ``occupied_p8``
+
+The PDR and k-induction results are unbounded proofs. The following stays unproved:
+
+- The step from the miters to the tile's outputs rests on the tile's connections, read from
+  ``gtr_tile.sv``: the filter's P6 outputs feed only the detector, and the detector's outputs
+  only the reliability estimator. While the compared outputs agree, the rest of the tile
+  therefore sees the same values in every cycle, and the phase stage the same residual. No tool
+  checks this step.
+- That every tile gets at least the minimum reset from the top is read from the top's RTL and
+  is not proved.
+- Scan shift (``scan_en`` high) and start states other than all zeros are not covered.
+- The sign-off command still counts the three as survivors. Its prover allows resets shorter
+  than 6 cycles, under which tile 106 and top 99 do change an output, and it does not decide
+  tile 94 in its time. The figures in the first table are therefore unchanged.
 
 The step bound check compares tiles with each other. A fault shared by all eight tiles, as in
 the tile's draw, would need a model of a stop and a restart with a new ``FREQ_INIT``, which the
