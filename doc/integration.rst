@@ -312,9 +312,9 @@ from with that database's checksum, the commit and whether the working tree was 
        run. The top's supply pins are on M9 and the tile's on M6.
    * - Liberty
      - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - One corner in each session, from ``constraints/<level>/abstract.sdc``, which has no
-       driving cell, because ``write_timing_model`` would count the clock port's driver into
-       every arc. The arcs hold no on-chip-variation derate. ``scan_en`` is left free, so its
+     - One corner in each session, from ``constraints/gtr_tile/abstract.sdc`` and
+       ``constraints/gtr_top/views/abstract.sdc``, which have no driving cell, because
+       ``write_timing_model`` would count the clock port's driver into every arc. The arcs hold no on-chip-variation derate. ``scan_en`` is left free, so its
        arcs are those of both modes. The top's views use the tile's views of the same
        hand-off, and the kit's single typical SRAM model at every corner.
    * - netlist
