@@ -19,6 +19,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# A block's edits may list nets whose pins they moved in ::eco_moved_nets.
+set ::eco_moved_nets {}
 if {[info procs eco_edits] ne ""} {
   eco_edits
 } else {
@@ -53,6 +55,9 @@ puts "[llength $touched] cells added or changed"
 
 # Wires of every net on a touched cell go, so that the router connects them again.
 set nets {}
+foreach net $::eco_moved_nets {
+  dict set nets [$net getName] $net
+}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
