@@ -37,7 +37,7 @@ signoff_configs = gtr_tile gtr_top gtr_tile_vt gtr_top_vt
 own_checks = fourstate floorplan scan flat flat_vt vt ir ir_vt
 status_dir = build/signoff/status
 
-views: build/gtr_tile/6_final.gds tile-views build/gtr_top/eco/6_final.gds
+views: build/gtr_tile/6_final.gds tile-views $(closed_gtr_top)/6_final.gds
 
 # $(1) name, $(2) commands; the status file holds the exit code
 define signoff_step
@@ -48,7 +48,7 @@ define signoff_step
 endef
 
 signoff-gtr_tile: build/gtr_tile/6_final.gds
-signoff-gtr_top: build/gtr_top/eco/6_final.gds | build/gtr_top/vt/6_final.gds signoff-gtr_tile
+signoff-gtr_top: $(closed_gtr_top)/6_final.gds | build/gtr_top/vt/6_final.gds signoff-gtr_tile
 signoff-gtr_tile_vt: build/gtr_tile/vt/6_final.gds | signoff-gtr_tile
 signoff-gtr_top_vt: build/gtr_top/vt/6_final.gds | signoff-gtr_top signoff-gtr_tile_vt
 signoff-%:
@@ -57,10 +57,10 @@ signoff-%:
 own-fourstate:
 	$(call signoff_step,own_fourstate,bash tb/fourstate.sh)
 
-own-floorplan: build/gtr_tile/6_final.odb build/gtr_top/eco/6_final.odb
+own-floorplan: build/gtr_tile/6_final.odb $(closed_gtr_top)/6_final.odb
 	$(call signoff_step,own_floorplan,$(MAKE) --no-print-directory tile-check-final && $(MAKE) --no-print-directory top-check-final)
 
-own-views: build/gtr_tile/6_final.odb build/gtr_top/eco/6_final.odb
+own-views: build/gtr_tile/6_final.odb $(closed_gtr_top)/6_final.odb
 	@$(MAKE) --no-print-directory check-views CHECK_STAGE=final
 
 own-views-vt: build/gtr_tile/vt/6_final.odb build/gtr_top/vt/6_final.odb

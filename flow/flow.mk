@@ -52,9 +52,9 @@ endef
 
 # The final stage and the GDS of an ECO's database; $(1) block, $(2) eco or vt, $(3) and $(4) as
 # in flow_block's $(4) and $(5)
-flow_eco_input = $(if $(filter vt,$(1)),vt_recovery,eco)
+flow_eco_input = $(if $(filter vt,$(1)),eco/vt_recovery,$(1)/eco)
 define flow_eco_final
-build/$(1)/$(2)/6_final.odb build/$(1)/$(2)/6_final.def &: build/$(1)/eco/$(call flow_eco_input,$(2)).odb \
+build/$(1)/$(2)/6_final.odb build/$(1)/$(2)/6_final.def &: build/$(1)/$(call flow_eco_input,$(2)).odb \
   flow/scripts/final.tcl
 	@mkdir -p build/$(1)/logs
 	@echo "$(1): $(2) final"
@@ -165,10 +165,11 @@ runs/pictures/$(1).png: $(closed_$(1))/6_final.gds flow/scripts/picture.py
 endef
 
 # The closed database of each block, which sign-off, the views and the Vt recovery read: the
-# tile closes in the base flow, the top after a timing ECO round that repairs hold on the
-# extracted parasitics.
+# tile closes in the base flow, the top after two timing ECO rounds on the extracted parasitics.
+# The first makes the top's edits and repairs, and the second repairs hold again on the
+# parasitics of the first one's routing.
 closed_gtr_tile = build/gtr_tile
-closed_gtr_top = build/gtr_top/eco
+closed_gtr_top = build/gtr_top/eco2
 
 # The top's M7 to M9 carry the power grid, which would hide the floorplan in its picture.
 picture_top_layer_gtr_tile = 90
@@ -187,6 +188,13 @@ $(eval $(call flow_block,gtr_top,$(GTR_TOP_JSON),$(TILE_VIEWS),build/gtr_tile/6_
 
 build/gtr_top/eco/vt_recovery.odb build/gtr_top/vt/6_final.odb build/gtr_top/vt/6_final.def: \
   export TILE_VIEW_DIR = build/gtr_tile/vt/views
+
+# The top's second timing round, a hold repair on the first round's routed database
+build/gtr_top/eco2/eco.sum: build/gtr_top/eco/6_final.odb flow-force
+	@flow/scripts/hash_inputs.sh $@ $< $(gtr_top_settings) flow/scripts/eco_hold.tcl flow/gtr_top/eco.tcl
+build/gtr_top/eco2/eco.odb: build/gtr_top/eco2/eco.sum
+	$(call flow_run_openroad,gtr_top,eco2,eco_hold,$(ROUTE_THREADS))
+$(eval $(call flow_eco_final,gtr_top,eco2,build/gtr_tile/6_final.gds,fakeram_256x64))
 
 build/gtr_tile/9_views.sum: build/gtr_tile/6_final.odb flow-force
 	@flow/scripts/hash_inputs.sh $@ $< $(gtr_tile_settings) flow/scripts/abstract.tcl
@@ -239,7 +247,7 @@ top-route: build/gtr_top/7_2_route.odb
 top-final: build/gtr_top/6_final.odb
 top-gds: build/gtr_top/6_final.gds
 top-picture: runs/pictures/gtr_top.png
-top-eco: build/gtr_top/eco/6_final.gds
+top-eco: build/gtr_top/eco2/6_final.gds
 top-vt: build/gtr_top/vt/6_final.gds
 
 .DELETE_ON_ERROR:

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/gtr_top/1_synth.v"
-odb = "build/gtr_top/eco/6_final.odb"
-gds = "build/gtr_top/eco/6_final.gds"
+odb = "build/gtr_top/eco2/6_final.odb"
+gds = "build/gtr_top/eco2/6_final.gds"
 
 [[mode]]
 name = "func"

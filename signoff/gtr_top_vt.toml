@@ -12,7 +12,7 @@ gds = "build/gtr_top/vt/6_final.gds"
 
 # the ECO only swaps LVT cells for their RVT twins, in place and with the same pins
 [frozen]
-start = "build/gtr_top/eco/6_final.odb"
+start = "build/gtr_top/eco2/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 [[mode]]

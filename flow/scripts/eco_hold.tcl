@@ -1,0 +1,87 @@
+# Second timing round of the top on the first round's routed database: hold repair on the
+# parasitics of that round's routing, then legalization of the new cells and an incremental route
+
+source flow/scripts/common.tcl
+source flow/$design/eco.tcl
+set ::clock_tree_built 1
+set input_dir $build_dir/eco
+set eco_dir $build_dir/eco2
+set report_dir $eco_dir/reports
+file mkdir $report_dir
+
+load_stage $input_dir/6_final.odb $repair_corners $input_dir
+report_stage eco2_before
+
+# Cells as they stand, to find what the round touches
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
+
+# Only new and resized cells move in legalization.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "[llength $touched] cells added or changed"
+
+# Wires of every net on a touched cell go, so that the router connects them again.
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "[dict size $nets] nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/eco2_congestion.rpt
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+detailed_route -output_drc $report_dir/eco2_route_drc.rpt -droute_end_iter $detailed_route_iterations \
+  -verbose 1
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavor $vt_flavors {
+    lappend fillers [regsub {_[A-Z]+$} $cell _$flavor]
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_supplies
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+set violations [llength [regexp -all -inline {violation type:} [exec cat $report_dir/eco2_route_drc.rpt]]]
+puts "router violations: $violations"
+
+estimate_parasitics -placement
+report_stage eco2
+write_db $eco_dir/eco.odb
