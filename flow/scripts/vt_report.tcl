@@ -42,16 +42,31 @@ read_constraints $sdc_mode
 set_propagated_clock [all_clocks]
 
 # Every driver must have parasitics; a SPEF of another database leaves some without.
+# A driver whose net has no load has no parasitics to annotate, and is only listed.
 utl::teeStringBegin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
 foreach kind {unannotated {partially unannotated}} {
   if {![regexp "Found (\[0-9\]+) $kind drivers" $annotation -> count]} {
     error "report_parasitic_annotation printed no count of $kind drivers"
   }
-  if {$count > 0} {
-    error "$count $kind drivers in $database_dir"
+}
+set loaded 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] == 0} {
+    error "unannotated driver $name not found"
   }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+  if {[llength $loads] > 0} {
+    incr loaded
+  } else {
+    puts "note: $name drives no load"
+  }
+}
+if {$loaded > 0} {
+  error "$loaded drivers with loads but without parasitics in $database_dir"
 }
 
 # Vt mix, counted as the recovery ECO counts: fill, taps and decaps left out
