@@ -139,36 +139,52 @@ summary, timed with the flow SDC, gives 0.0136 mW after.
 Top
 ---
 
-The top's table comes from the top run, ``make vt-report`` on ``build/gtr_top/eco`` and
-``build/gtr_top/vt`` with the recovered tile above inside, and goes here under that run's name
-with the split into own cells, tiles and SRAMs.
-
-Until then, the figures recorded for run top-route-2 (``runs/top-route.rst``) stand. That top was
-built on the base tile of tile-route-2 and timed with the flow SDC.
+Top Vt recovery, run signoff-run-1 (commit 9fa7184 for the top's second timing round, built
+on the clean run of commit a98835f). The recovery started from the top's closed database
+(``build/gtr_top/eco2``), read the recovered tile's views, and swapped 3,542 cells from LVT to
+RVT. The table is ``make vt-report`` at commit 7a608f5 on that run's databases. Figures marked
+as estimates rest on the typical-only SRAM model or on the tile's abstract views.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (top-route-2)
+   * - figure
      - before
      - after
-   * - RVT share of logic cells
-     - 22.9%
-     - 33.0%
-   * - SLVT share
-     - 1.1%
-     - 1.1%
-   * - leakage at TT, whole top by the views (estimate)
-     - 1.0668 mW
-     - 1.0633 mW
-   * - setup at SS (flow, estimate)
-     - +24.3 ps
+   * - logic cells (the 16 macros counted)
+     - 28,610
+     - 28,610
+   * - SLVT cells
+     - 400 (1.4%)
+     - 400 (1.4%)
+   * - LVT cells
+     - 22,294 (77.9%)
+     - 18,752 (65.5%)
+   * - RVT cells
+     - 5,900 (20.6%)
+     - 9,442 (33.0%)
+   * - leakage at TT, own cells
+     - 0.0374 mW
+     - 0.0327 mW (-12.7%)
+   * - leakage at TT, eight tiles
+     - 0.1512 mW
+     - 0.1095 mW (-27.6%)
+   * - leakage at TT, eight SRAMs (estimate)
+     - 1.0312 mW
+     - 1.0312 mW
+   * - leakage at TT, total (estimate)
+     - 1.2198 mW
+     - 1.1734 mW (-3.8%)
+   * - setup WNS at SS (estimate)
      - +15.7 ps
-   * - hold at FF (flow, estimate)
-     - -9.0 ps
-     - -6.6 ps
+     - +7.1 ps
+   * - hold WNS at FF (estimate)
+     - +5.2 ps
+     - +5.1 ps
 
-Because the tile's views carry no leakage, those totals hold only the own cells and the SRAMs.
-Eight SRAMs at 128.9 uW make 1.0312 mW of them, which leaves about 0.036 mW for the own cells.
-The tiles come on top of that, at eight times the tile's own figure (0.151 mW before the tile's
-recovery by the table above, 0.110 mW after).
+The SRAMs' typical-only model gives 128.9 uW each at every corner, 85% of the total before, so
+the whole top saves only 3.8% while its own cells save 12.7% and the tiles 27.6%. The tile's
+views carry no leakage, so the tiles' row is eight times the leakage of the tile database behind
+the views. The recovery at the top spends setup slack down to +7.1 ps at SS, above its floor of
+5 ps; hold is unchanged within 0.1 ps. Sign-off of the recovered top is in the run record
+``runs/signoff-run-1.rst``.
