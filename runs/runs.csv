@@ -23,3 +23,11 @@ top-route-2,a59cf2b,gtr_top,8_final,11.9,0.0,-21.9,0,0,28331,,extracted; hold mi
 top-route-2,49629ee,gtr_top,eco,24.3,0.0,-9.0,0,0,28474,,timing ECO round: 79 cells sized or swapped and 97 hold buffers; flow extraction; sign-off setup +10.7 ps and hold +1.1 ps; SIGNOFF PASS
 top-route-2,49629ee,gtr_top,vt,15.7,0.0,-6.6,0,0,28474,,Vt recovery on the ECO database: RVT 22.9% to 33.0%; flow extraction
 tile-route-2,49629ee,gtr_tile,vt,16.7,0.0,6.5,0,0,15944,2360,Vt recovery: RVT 6.0% to 33.0%; SIGNOFF PASS of gtr_tile_vt
+signoff-run-1,a98835f,gtr_tile,8_final,22.0,0.0,6.5,0,0,15949,2360,clean make signoff; sign-off setup +22.0 ps and hold +6.5 ps; SIGNOFF PASS
+signoff-run-1,a98835f,gtr_tile,vt,16.7,0.0,6.5,0,0,15949,2360,Vt recovery: RVT 6.0% to 33.0%; SIGNOFF PASS of gtr_tile_vt
+signoff-run-1,a98835f,gtr_top,7_2_route,,,,0,0,28114,,detailed route 47 min at 8 threads; 0 router violations
+signoff-run-1,a98835f,gtr_top,8_final,11.8,0.0,-0.9,0,0,28114,,extracted; flow reading with the SPEF read before the SDC
+signoff-run-1,a98835f,gtr_top,eco,15.7,0.0,0.6,0,0,28197,,first timing round as at a98835f; sign-off +15.7 ps and +0.6 ps; failed port_buffers, slew and port_skew
+signoff-run-1,6819876,gtr_top,eco,15.5,0.0,-4.3,0,0,,,first timing round with output buffers, clock-gate moves and slew repair; hold -4.3 ps at SS on drops registers
+signoff-run-1,9fa7184,gtr_top,eco2,15.7,0.0,5.2,0,0,28594,,second timing round: 132 hold buffers; sign-off +15.7 ps and +5.2 ps; port_skew fails on one register
+signoff-run-1,9fa7184,gtr_top,vt,7.1,0.0,5.1,0,0,28594,,Vt recovery on the recovered tile: RVT 20.6% to 33.0%

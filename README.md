@@ -8,57 +8,66 @@ tiles (`gtr_tile`, four interleaved tracks each, with a 16-tap interpolating fil
 level (`gtr_top`) that holds the sample feeders, the weighted reduction and normalization, the
 global loop and eight 256x64 SRAM buffers for the detector streams.
 
-![gtr_top, routed and closed by the timing ECO (run top-route-2): eight tiles in two columns, SRAMs and logic in the spine; M2 to M6 shown](runs/pictures/gtr_top.png)
+![gtr_top of run signoff-run-1 after its two timing rounds: eight tiles in two columns, the SRAM stacks and the logic in the spine; M2 to M6 shown](runs/pictures/gtr_top.png)
 
-The design is **not signed off** as a whole. Each of the four sign-off configurations gave
-SIGNOFF PASS when run by hand (tile, top after its timing ECO round, and the Vt-recovery ECO of
-each level), recorded in `runs/signoff.csv`. Sign-off counts only when one `make signoff` run from
-a clean checkout passes every level and the project's own checks, and one own check is still
-open (flat timing). The RTL is frozen at commit
-6b8c3f7.
+The design is **not signed off**. One `make signoff` from a clean checkout (run signoff-run-1,
+`runs/signoff-run-1.rst`) built both levels, the top's timing rounds, both Vt recoveries and the
+hand-off views. The tile and its Vt recovery give SIGNOFF PASS. The top fails one item: one port
+register of 1,173, the first flop of scan chain 2, is clocked 64.7 ps after the registers' mean
+at SS where 47.05 ps is allowed (`signoff/pending`). Flat timing across both levels, clock
+levels, the Vt mix, the four-state run and the floorplan and scan targets pass.
 
 ## Targets and results
 
+Figures are from run signoff-run-1 unless the row says otherwise. It started empty at commit
+a98835f, and `make signoff` was called again at 6819876 and 9fa7184 after fixes to the top's
+timing rounds; each call rebuilt only the stages whose inputs had changed.
+
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks, recorded | cf10e99, tile-route-2 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded (ECO database) | 49629ee, top-route-2 |
-| sign-off, Vt-recovery ECO | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks, frozen among them), top SIGNOFF PASS (30 checks), both recorded | 49629ee, tile-route-2, top-route-2 |
-| core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +22.0 ps, top +10.7 ps (sign-off) | 3e1b33c, tile-route-2; 49629ee, top-route-2 |
-| hold at FF | >= 0 | tile +6.5 ps, top +1.1 ps (sign-off) | as above |
-| flat timing across both levels | WNS >= 0, both modes, SS and FF | func SS setup -7.5 ps on 3 port paths (see open items), func FF hold +1.1 ps, shift met | 49629ee, top-route-2 |
-| clock levels | each tile copy within 5% of the top's mean | +17 to +26 ps at SS, -0.5 to +8 ps at FF | 49629ee, top-route-2 |
-| throughput (bench) | >= 7.98 samples per cycle | 8.0 | cf10e99, sign-off bench |
-| global loop latency (bench, ports) | <= 18 cycles | 16 | cf10e99, sign-off bench |
-| tile size | 62% starting utilization | 62.1% at placement, 65.7% after the clock tree | 3e1b33c, tile-route-2 |
-| tile cells | 46,000 ceiling | 15,949 logic cells routed | 3e1b33c, tile-route-2 |
-| top cells (own) | 32,000 planned, 48,000 ceiling | 19,536 in sign-off's count (buffers and ties aside), 28,474 logic cells routed | 49629ee, top-route-2 |
-| SLVT share | <= 35% of cells | tile 0.5%, top 1.1% | 49629ee |
-| RVT after recovery | >= 32% of cells | tile 33.0% (6.0% before), top 33.0% (22.9% before) | 49629ee |
-| leakage at TT, before and after recovery | reported | tile 0.0189 to 0.0136 mW; top 1.0668 to 1.0633 mW with the tiles and SRAMs by their views | 49629ee |
-| power at TT, workload | reported | tile 8.91 mW, top 144.6 mW (tiles at 8.91 mW each) | 49629ee |
-| static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.23% VDD, 0.25% VSS; top 1.04%, 1.67%; sum 1.27%, 1.92% | 49629ee |
-| channels between tiles | <= 10 um | 8.0 um | 49629ee, top-route-2 |
-| scan chains | tile 4, top 8 core and 1 configuration | final netlists: tile 4 chains of 613 to 615 flops, top 9 chains of 79 to 3,319 flops (24,985 flops), loaded, captured and unloaded | 49629ee |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | cf10e99 |
-| mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20; top 28 of 30, 16 of 20 | cf10e99, 49629ee |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | a98835f, signoff-run-1 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `clocks` failed (port skew, one register) | 9fa7184, signoff-run-1 |
+| sign-off, tile Vt recovery | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen among them), recorded | a98835f, signoff-run-1 |
+| sign-off, top Vt recovery | SIGNOFF PASS | see `runs/signoff-run-1.rst` | 9fa7184, signoff-run-1 |
+| core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +22.0 ps, top +15.7 ps (sign-off) | signoff-run-1 |
+| hold at FF | >= 0 | tile +6.5 ps, top +5.2 ps (sign-off) | signoff-run-1 |
+| port-register skew | within 47.05 ps of the mean | tile 10.8 ps; top 64.7 ps on one register, the other 1,172 within | 9fa7184, signoff-run-1 |
+| flat timing across both levels | WNS >= 0, both modes, SS and FF | base pair: func setup +15.7 ps at SS, hold +5.2 ps at FF; recovered pair: +7.1 ps, +5.1 ps; shift met | 9fa7184, signoff-run-1 |
+| clock levels | each tile copy within 47 ps of the top's mean | pass at SS and FF, base and recovered pair | 9fa7184, signoff-run-1 |
+| throughput (bench) | >= 7.98 samples per cycle | 8.0 | signoff-run-1, sign-off bench |
+| global loop latency (bench, ports) | <= 18 cycles | 16 | signoff-run-1, sign-off bench |
+| tile outline | at most 3753.5 um2 (61.236 x 61.290 um, frozen) | 3753.2 um2 | signoff-run-1 |
+| top outline | at most 51130.0 um2 (180.522 x 283.230 um, frozen) | 51129.2 um2 | signoff-run-1 |
+| tile utilization | 62% from the scan netlist, placed 60 to 68% | 62.1% placed, 65.7% on the final database (fill aside) | signoff-run-1 |
+| tile cells | estimate 23,000 (specification); planned about 16,000 at 16 taps; locked setting 46,000 | 15,264 synthesized, 15,949 placed logic cells | signoff-run-1 |
+| top cells (own) | estimate 16,000 (specification); locked setting 32,000 | 20,461 synthesized, 28,594 placed (buffers, hold buffers and ties included) | signoff-run-1 |
+| SLVT share | <= 35% of cells | tile 0.5%, top 1.4% | signoff-run-1 |
+| RVT after recovery | >= 32% of cells | tile 6.0% to 33.0%, top 20.6% to 33.0% | signoff-run-1 |
+| leakage at TT, before and after recovery | reported | sign-off: tile 0.0200 to 0.0147 mW. `make vt-report`: tile 0.0189 to 0.0137 mW; top own cells 0.0374 to 0.0327 mW, eight tiles 0.151 to 0.110 mW, eight SRAMs 1.031 mW (estimate), total 1.220 to 1.173 mW | signoff-run-1, `doc/recovery.rst` |
+| power at TT, workload | reported | tile 8.91 mW, top 144.5 mW (tiles at their own figure) | signoff-run-1 |
+| static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.25%, top 1.18% (worse rail) | signoff-run-1 |
+| channels between tiles | <= 10 um | 8.0 um | signoff-run-1 |
+| scan chains | tile 4, top 8 core and 1 configuration | floorplan check: 4 and 9 chains traced on the final databases; shift simulation see the run record | signoff-run-1 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff-run-1 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20; top 29 of 30, 16 of 20; the three survivors that change no output are proved equivalent under the reset rule (`make formal`) | signoff-run-1 |
 
-Run names refer to `runs/runs.csv`, where each row names the commit it was built from. Figures
-before detailed routing rest on estimated parasitics. Every figure that involves the SRAM rests on
-the platform's typical-only `fakeram_256x64` model, and the top is timed with the tile's Liberty
-views, so these are estimates.
+Every figure that involves the SRAM rests on the platform's typical-only `fakeram_256x64` model,
+and sign-off times the top with the tile's Liberty views (the flat check reads both netlists), so
+those figures are estimates. Run names refer to
+`runs/runs.csv` and the run records in `runs/`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, verification plan, design review, integration notes |
+| `doc/` | specification, interface, verification plan, design review, integration notes, Vt recovery |
 | `rtl/` | SystemVerilog, one module per file; `gtr_coef_pkg.sv` and `gtr_seed_pkg.sv` are generated by `model/gen_tables.py` |
 | `model/` | cycle-accurate reference model, table and test-case generators, lock study (`check_model.py`) |
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
 | `tb/` | self-checking testbench and the four-state check |
 | `constraints/` | SDC by block and mode (`func`, `shift`) and the flow's own SDC |
 | `flow/` | the Tcl flow: stage scripts and each block's setup, floorplan, power, clock and ECO files |
+| `formal/` | proofs of the reset mutant survivors (SymbiYosys) |
 | `checks/` | the project's own checks (floorplan and scan targets, scan shift, flat timing, Vt mix, IR sum) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the table of runs, run records and layout pictures |
@@ -66,58 +75,61 @@ views, so these are estimates.
 ## Tools
 
 The project needs the machine's EDA tools on `PATH`: Yosys (with `read_slang`), OpenROAD and
-OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform under
-`$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command; only its SIGNOFF PASS
-counts as signed off.
+OpenSTA, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 with NumPy, and the
+ASAP7 platform under `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command;
+only its SIGNOFF PASS counts as signed off.
 
 ## Building and testing
 
     make ci                  # the landing checks that .ci/run calls
-    make cases               # regenerate the test cases from the model
-    make tile-route          # the tile through detailed routing (tile-synth ... tile-route)
+    make signoff             # everything from a clean checkout: run it as make -k -j 3 signoff
     make views               # tile GDS, LEF and Liberty per corner, and the top's closed GDS
     make tile-vt top-vt      # the Vt-recovery ECO of each level
-    make signoff             # every level from a clean checkout, then the sign-off runs and own checks
+    make handoff             # hand-off views of both recovered levels, with build/handoff/MANIFEST.tsv
+    make vt-report           # the recovery table of each level (build/report/vt)
+    make formal              # proofs of the three reset mutant survivors
     make check-own           # scan shift, flat timing, clock levels, Vt mix and IR sum
     make bench               # sign-off's function checks of the RTL
+    make cases               # regenerate the test cases from the model
 
-`make ci` runs the landing checks, with the independent ones side by side. The model's lock study
-and the check that the generated tables and cases are up to date (and committed) come first. Then
-`signoff run --only lock,design,bench,mutants,coverage` runs at both levels, together with the
-four-state Icarus run, the tile flow through global placement and top synthesis. The tile's
-floorplan check, that check's failing input and `signoff run --early` on the placed tile follow
-the tile flow, and `signoff run --early` on the synthesized top follows its synthesis. Every step
-writes its own log in `build/ci/`, and the last line is `N passed, N failed`.
+`make signoff` builds the tile, the top with its two timing rounds, both Vt recoveries, runs the
+four sign-off configurations (`gtr_tile`, `gtr_top`, `gtr_tile_vt`, `gtr_top_vt`) in `func` and
+`shift` at SS, TT and FF, then the own checks (four-state run, floorplan and scan targets, scan
+shift through every chain at both levels, flat timing and clock levels on the base and the
+recovered pair, Vt mix, IR sum) and the hand-off views. Each step writes its status to
+`build/signoff/status`, and the target fails at the end if any step failed. It takes about four
+hours at 8 routing threads; the top's detailed route (47 minutes), its two timing rounds (39 and
+36 minutes) and the scan shift simulation of the top (about 80 minutes) are the longest steps.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
-`make signoff` takes several hours. Each flow stage saves a database and is rebuilt only when the
-content of its inputs changes. The tile closes in the base flow. The top closes after one timing
-ECO round on its extracted database (`build/gtr_top/eco`), which the views, sign-off, the own
-checks and the Vt recovery read.
+`make ci` runs the landing checks side by side: the model's lock study, the generated files, the
+function checks of both levels, the four-state run, the formal proofs, the tile flow through
+global placement with its floorplan check and that check's failing inputs, and the early sign-off
+of the placed tile and the synthesized top. The top's mutant proofs take about 22 GB each, so
+they run last and on one core. One fresh-clone run took 70 minutes (12 passed, 0 failed) with
+the clean `make signoff` run on the same machine; the top's mutants took 65 of them. Three runs
+on an idle machine have not been made.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6b8c3f7. An RTL change after it needs a reason from a report, a review
-finding or a failing test, named in its commit message.
+The RTL was frozen at commit 6b8c3f7. One change followed, for the flat timing report: the
+detector output buffer keeps its two words behind pointers, so that `det<i>_ready` reaches no
+clock-gate enable (commits f71878e and a98835f). The specification's RTL freeze section has the
+reason.
 
 ## Open items
 
-- The top's Vt-recovery database is built on the base tile, so the tile's recovered GDS is not yet
-  inside a top.
-- The four SIGNOFF PASS results come from runs by hand on databases that `make` built; one whole
-  `make signoff` run from a clean checkout has not been made.
-- Flat timing misses setup by 7.5 ps at SS on three paths from `det6_ready` and `det2_ready` to
-  the output buffers' clock gates. The flat session refers port budgets to the mean clock arrival
-  over both levels' registers (520.6 ps), 18 ps later than the top's own reference, and sign-off
-  passes the same paths with +10.7 ps. The check's reference is not changed yet.
-- The top's scan shift run takes about 80 minutes, so it runs only in `make signoff`.
-- The top's mutant proofs need more memory than the machine had free during these runs, so some
-  survivors were not tried for equivalence (the check passes either way). Three survivors are
-  argued in the verification plan to change no output.
-- CI took 6 to 15 minutes in three fresh-clone runs on a loaded machine, and its top mutant proofs
-  were stopped for memory in each. A run in which they finish is expected to take about 30
-  minutes and needs about 50 GB of free memory.
-- The flow's own timing of the top reads hold 9 ps short on two feeder inputs that sign-off passes.
+- The top's port skew: one register over the limit (`signoff/pending`), so the top and the
+  recovered top are not signed off. The same clock-gate move that fixed the detector buffers'
+  256 registers has not been made for the packer gate in front of it.
+- The first timing round leaves `clkbuf_leaf_12_clk` in the top driving nothing, after the four
+  clock gates it fed moved one level up. It is a dead cell, and the next round should remove it.
+- Only one CI run with finished mutant proofs has been timed, on a loaded machine.
+- The release 1.0 runs (`signoff run --release`) have not been made, because the top does not
+  pass.
+- The SRAM and tile figures at the top are estimates (typical-only SRAM model, abstract views).
+- The flow's stream script ends with status 0 on its own error message under KLayout 0.30.8; the
+  stage still stops because its output is missing, but the message is lost.
 - A track in the Mueller and Muller false lock at 0.5 UI keeps a weight of about 149 with the
   default threshold (8192). A threshold of 2048 removes it but slows acquisition from a cold start
   through the coast windows. The default stays at 8192, and the trade-off is in the specification.
-- `signoff/pending` lists each open own check with its figure.
