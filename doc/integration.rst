@@ -340,10 +340,10 @@ Open items
 The block is not signed off as a whole. The items below concern integration, and the README
 lists the rest.
 
-- No ``make signoff`` run from a clean checkout has passed every level yet. The sign-off
-  results so far come from runs by hand.
-- Flat timing across both levels misses setup by 7.5 ps at SS on three paths from
-  ``det6_ready`` and ``det2_ready``, where sign-off of the top passes with 10.7 ps.
-- The sign-off of the recovered top so far was made on the base tile. The flow now builds the
-  recovered top on the recovered tile, and that database has not been signed off yet.
-- The run records hold no insertion delay at FF and none for ``cfg_clk``.
+- In run signoff-run-1 one port register of the top, the first flop of scan chain 2, is clocked
+  64.7 ps after the registers' mean at SS, where 47.05 ps is allowed. Chip timing of
+  ``scan_in[2]`` sees that register 17.7 ps later than the budget assumes.
+- The clock figures above come from earlier runs. The Liberty views of the hand-off carry the
+  insertion delay of both clocks at each corner and are the reference.
+- The IR figures above come from commit 49629ee. In run signoff-run-1 the worse rail dropped
+  0.25% in the tile and 1.18% at the top.
