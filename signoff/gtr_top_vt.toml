@@ -28,7 +28,10 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "gtr_tile"
-lef = "build/gtr_tile/vt/views/gtr_tile.lef"
+# The top was placed and routed with the base tile's abstract, and the recovery changes no pin or
+# routing obstruction of the tile, only its Vt implants; the recovered tile's timing and layout
+# come from its own views and GDS.
+lef = "build/gtr_tile/views/gtr_tile.lef"
 gds = "build/gtr_tile/vt/6_final.gds"
 lib = { slow = "build/gtr_tile/vt/views/gtr_tile_SS.lib", typical = "build/gtr_tile/vt/views/gtr_tile_TT.lib", fast = "build/gtr_tile/vt/views/gtr_tile_FF.lib" }
 
