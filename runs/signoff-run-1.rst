@@ -87,6 +87,16 @@ parasitics of that routing with 132 buffers. At 9fa7184 only port skew fails::
     fail port_skew/func/SS/clk: 0.064737 ns (at most 0.04705), gen_tile[1].u_buffer.u_packer.gen_track[3].track_samples[25]_reg/CLK at 0.5138, mean 0.4491; 1 of 1173 port registers over
     fail port_skew/func/TT/clk: 0.047281 ns (at most 0.04705), ...; 1 of 1173 port registers over
 
+The recovered top failed the same register and, besides, ``macros``::
+
+    SIGNOFF FAIL gtr_top_vt (not signed off): 28 passed; failed: macros, clocks; not applicable: antenna, rebuilt, faults, record
+    fail lef/gtr_tile: 4 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP
+
+Its configuration named the recovered tile's LEF, whose implant obstructions differ from the base
+tile's abstract with which the top was placed and routed. It now names that abstract, with the
+recovered tile's Liberty and GDS. Its setup at SS is +7.1 ps and hold at FF +5.1 ps, with 3,542
+cells resized and none added or moved.
+
 That register is the first flop of scan chain 2, fed by ``scan_in[2]``, behind a packer clock gate
 that the round did not look at. It stands in ``signoff/pending``.
 
@@ -146,8 +156,11 @@ Own checks
      - PASS: tile SLVT 0.5%, RVT 6.0% to 33.0%; top SLVT 1.4%, RVT 20.6% to 33.0%
    * - hand-off views
      - built, ``build/handoff/MANIFEST.tsv``
-   * - scan shift, IR sum, recovered top's sign-off
-     - see below
+   * - scan shift, final netlists
+     - PASS: tile 4 chains of 613 to 615 flops (2,458), top 9 chains of 79 to 3,333 flops (25,001),
+       loaded, captured and unloaded at scan_out
+   * - IR sum, base and recovered pair
+     - PASS: tile and top within 2.5% on VDD and VSS
 
 At a98835f the scan shift step stopped before it ran: it and the flat timing step started in the
 same second, and both sub-makes wrote the same stage stamp through one temporary file. The stamp

@@ -56,16 +56,16 @@ gtr_top_vt,bench_loop_latency_cycles,16
 gtr_top_vt,bench_samples_per_cycle,8
 gtr_top_vt,bench_window_end_ns,4278.7
 gtr_top_vt,bench_window_start_ns,981.5
-gtr_top_vt,cell_area_um2,4199.13
+gtr_top_vt,cell_area_um2,4220.9
 gtr_top_vt,core_area_um2,50629.6
 gtr_top_vt,die_area_um2,51129.2
 gtr_top_vt,excepted_endpoints,896
 gtr_top_vt,exceptions,9
-gtr_top_vt,hold_slack_ns,0.001053
+gtr_top_vt,hold_slack_ns,0.005139
 gtr_top_vt,max_delays_ns,40.823
 gtr_top_vt,period_ns,0.941
-gtr_top_vt,power_mw,144.61
-gtr_top_vt,setup_slack_ns,0.008979
-gtr_top_vt,synth_cells,20406
-gtr_top_vt,timed_endpoints,25808
-gtr_top_vt,wire_length_um,272643
+gtr_top_vt,power_mw,143.344
+gtr_top_vt,setup_slack_ns,0.00709
+gtr_top_vt,synth_cells,20461
+gtr_top_vt,timed_endpoints,25872
+gtr_top_vt,wire_length_um,266656

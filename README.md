@@ -15,7 +15,8 @@ The design is **not signed off**. One `make signoff` from a clean checkout (run 
 hand-off views. The tile and its Vt recovery give SIGNOFF PASS. The top fails one item: one port
 register of 1,173, the first flop of scan chain 2, is clocked 64.7 ps after the registers' mean
 at SS where 47.05 ps is allowed (`signoff/pending`). Flat timing across both levels, clock
-levels, the Vt mix, the four-state run and the floorplan and scan targets pass.
+levels, the scan shift through every chain at both levels, the Vt mix, the IR sum, the four-state
+run and the floorplan and scan targets pass, and the hand-off views are built.
 
 ## Targets and results
 
@@ -28,7 +29,7 @@ timing rounds; each call rebuilt only the stages whose inputs had changed.
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | a98835f, signoff-run-1 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `clocks` failed (port skew, one register) | 9fa7184, signoff-run-1 |
 | sign-off, tile Vt recovery | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen among them), recorded | a98835f, signoff-run-1 |
-| sign-off, top Vt recovery | SIGNOFF PASS | see `runs/signoff-run-1.rst` | 9fa7184, signoff-run-1 |
+| sign-off, top Vt recovery | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `clocks` (the same register) and `macros` failed; the `macros` fault is fixed at the next commit and its rerun is in the run record | 9fa7184, signoff-run-1 |
 | core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +22.0 ps, top +15.7 ps (sign-off) | signoff-run-1 |
 | hold at FF | >= 0 | tile +6.5 ps, top +5.2 ps (sign-off) | signoff-run-1 |
 | port-register skew | within 47.05 ps of the mean | tile 10.8 ps; top 64.7 ps on one register, the other 1,172 within | 9fa7184, signoff-run-1 |
@@ -45,9 +46,9 @@ timing rounds; each call rebuilt only the stages whose inputs had changed.
 | RVT after recovery | >= 32% of cells | tile 6.0% to 33.0%, top 20.6% to 33.0% | signoff-run-1 |
 | leakage at TT, before and after recovery | reported | sign-off: tile 0.0200 to 0.0147 mW. `make vt-report`: tile 0.0189 to 0.0137 mW; top own cells 0.0374 to 0.0327 mW, eight tiles 0.151 to 0.110 mW, eight SRAMs 1.031 mW (estimate), total 1.220 to 1.173 mW | signoff-run-1, `doc/recovery.rst` |
 | power at TT, workload | reported | tile 8.91 mW, top 144.5 mW (tiles at their own figure) | signoff-run-1 |
-| static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.25%, top 1.18% (worse rail) | signoff-run-1 |
+| static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.25%, top 1.18% (worse rail); IR sum passes for the base and the recovered pair | signoff-run-1 |
 | channels between tiles | <= 10 um | 8.0 um | signoff-run-1 |
-| scan chains | tile 4, top 8 core and 1 configuration | floorplan check: 4 and 9 chains traced on the final databases; shift simulation see the run record | signoff-run-1 |
+| scan chains | tile 4, top 8 core and 1 configuration | final netlists: tile 4 chains of 613 to 615 flops, top 9 chains of 79 to 3,333 flops (25,001 flops), loaded, captured and unloaded | signoff-run-1 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | signoff-run-1 |
 | mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20; top 29 of 30, 16 of 20; the three survivors that change no output are proved equivalent under the reset rule (`make formal`) | signoff-run-1 |
 
