@@ -94,7 +94,13 @@ The recovered top failed the same register and, besides, ``macros``::
 
 Its configuration named the recovered tile's LEF, whose implant obstructions differ from the base
 tile's abstract with which the top was placed and routed. It now names that abstract, with the
-recovered tile's Liberty and GDS. Its setup at SS is +7.1 ps and hold at FF +5.1 ps, with 3,542
+recovered tile's Liberty and GDS. Run with that configuration (commit 3bbc9bf and later), the
+check passes on the same databases::
+
+    signoff run signoff/gtr_top_vt.toml --only macros -j 4 --out build/signoff/check_macros_vt
+    PASS  macros       11 of 11 items passed, 78 s
+
+The recovered top's whole sign-off was not run again after that change. Its setup at SS is +7.1 ps and hold at FF +5.1 ps, with 3,542
 cells resized and none added or moved.
 
 That register is the first flop of scan chain 2, fed by ``scan_in[2]``, behind a packer clock gate

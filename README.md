@@ -29,7 +29,7 @@ timing rounds; each call rebuilt only the stages whose inputs had changed.
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | a98835f, signoff-run-1 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `clocks` failed (port skew, one register) | 9fa7184, signoff-run-1 |
 | sign-off, tile Vt recovery | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen among them), recorded | a98835f, signoff-run-1 |
-| sign-off, top Vt recovery | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `clocks` (the same register) and `macros` failed; the `macros` fault is fixed at the next commit and its rerun is in the run record | 9fa7184, signoff-run-1 |
+| sign-off, top Vt recovery | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `clocks` (the same register) and `macros` failed; `macros` passes alone with the configuration of 3bbc9bf (run record) | 9fa7184, signoff-run-1 |
 | core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +22.0 ps, top +15.7 ps (sign-off) | signoff-run-1 |
 | hold at FF | >= 0 | tile +6.5 ps, top +5.2 ps (sign-off) | signoff-run-1 |
 | port-register skew | within 47.05 ps of the mean | tile 10.8 ps; top 64.7 ps on one register, the other 1,172 within | 9fa7184, signoff-run-1 |
