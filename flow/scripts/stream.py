@@ -7,6 +7,14 @@ import sys
 
 import pya
 
+
+def fail(message):
+    """klayout exits 0 on sys.exit with a message, so print it and exit with a status."""
+    print(f"ERROR: {message}", file=sys.stderr)
+    sys.stdout.flush()
+    sys.exit(1)
+
+
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # The platform's technology brings its layer map. Its LEF paths count from the DEF's folder,
@@ -22,7 +30,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"{def_file} has no cell {design}")
+    fail(f"{def_file} has no cell {design}")
 
 # Cell views from the LEF are emptied, then filled from the cells' own layouts. Vias stay.
 for cell in layout.each_cell():
@@ -57,7 +65,7 @@ for cell in output.each_cell():
 instances = sum(1 for _ in output_top.each_inst())
 print(f"{design}: {instances} instances, {output.cells()} cells")
 if errors:
-    sys.exit(f"{errors} errors, no GDS written")
+    fail(f"{errors} errors, no GDS written")
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
 output.write(out_file, save_options)
