@@ -145,7 +145,8 @@ build/$(1)/6_final.gds: build/$(1)/6_final.def flow/scripts/stream.py $(4)
 # ECO rounds on the routed database, each finished by the final stage in a folder of its own:
 # a timing round (eco) and the Vt recovery (vt)
 build/$(1)/eco/eco.sum: build/$(1)/6_final.odb flow-force
-	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/eco.tcl flow/$(1)/eco.tcl
+	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
+	  flow/$(1)/eco.tcl
 build/$(1)/eco/eco.odb: build/$(1)/eco/eco.sum
 	$$(call flow_run_openroad,$(1),eco,eco,$(ROUTE_THREADS))
 build/$(1)/vt/vt.sum: $(closed_$(1))/6_final.odb $(6) flow-force

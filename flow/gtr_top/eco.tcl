@@ -14,14 +14,16 @@ set eco_setup_margin_ps 25
 
 # The timing ECO round's edits, ahead of its repairs. Sign-off of the clean run found the data
 # outputs of the detector streams driven straight by their two-input selects, with slews up to
-# 350 ps on the long wires to the east edge, and the entry registers of streams 5 and 6 clocked
-# 57 to 64 ps after the mean of the registers, where port registers may be 47 ps off. The tree
-# builder balanced the clock gates' clock pins with the registers, so the registers behind a
-# gate get the gate and its own small tree on top.
+# 350 ps on the long wires to the east edge, and port registers clocked up to 65 ps after the
+# mean of the registers, where they may be 47 ps off: the entry registers of detector streams 5
+# and 6, and the first register of a scan chain behind a packer clock gate. The tree builder
+# balanced the clock gates' clock pins with the registers, so the registers behind a gate get the
+# gate and its own small tree on top. The clock edits are in flow/scripts/eco_clock.tcl.
 proc eco_edits {} {
   global eco_setup_margin_ps hold_margin_ps
   eco_output_buffers
-  eco_gate_clocks
+  eco_port_gate_clocks
+  eco_remove_unloaded_buffers
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning
@@ -60,54 +62,4 @@ proc eco_output_buffers {} {
     incr added
   }
   puts "$added output ports buffered"
-}
-
-# Clock gates of the detector buffers
-# A gate whose registers arrive more than 25 ps after the mean takes its clock from one buffer
-# higher up the tree, if that leaves its registers within 25 ps of the mean.
-proc gated_arrival_ps {gate} {
-  set prefix [string map {u_first_gate.gate first_data u_second_gate.gate second_data} $gate]
-  sta::worst_slack_cmd max
-  set arrivals {}
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[string first $prefix [get_full_name $pin]] != 0} continue
-    lappend arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk SS]
-  }
-  if {![llength $arrivals]} {
-    error "no registers behind $gate"
-  }
-  return [expr {1e12 * [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-proc eco_gate_clocks {} {
-  set block [ord::get_db_block]
-  set mean [mean_clock_arrival clk SS]
-  foreach cell [get_cells *u_output.u_*_gate.gate] {
-    set gate [get_full_name $cell]
-    set late [expr {[gated_arrival_ps $gate] - $mean}]
-    set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
-    set net [$iterm getNet]
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$late <= 25.0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      puts "$gate: registers [format %+.1f $late] ps from the mean, kept"
-      continue
-    }
-    set upper [[$driver findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $upper
-    set moved [expr {[gated_arrival_ps $gate] - $mean}]
-    if {abs($moved) > 25.0} {
-      $iterm disconnect
-      $iterm connect $net
-      puts "$gate: registers [format %+.1f $late] ps from the mean, [format %+.1f $moved] ps one level up, kept"
-      continue
-    }
-    lappend ::eco_moved_nets $net $upper
-    puts "$gate: registers [format %+.1f $late] ps from the mean, [format %+.1f $moved] ps from [$upper getName]"
-  }
 }

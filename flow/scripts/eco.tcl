@@ -3,6 +3,7 @@
 
 source flow/scripts/common.tcl
 source flow/$design/eco.tcl
+source flow/scripts/eco_clock.tcl
 set ::clock_tree_built 1
 set eco_dir $build_dir/eco
 file mkdir $eco_dir
