@@ -337,13 +337,12 @@ model. Sign-off derates that model by 10% on each side, and the figures are esti
 Open items
 ----------
 
-The block is not signed off as a whole. The items below concern integration, and the README
-lists the rest.
+Release 1.0 (commit f41fe11) signs off at both levels, base and recovered (release run
+release-1). The items below concern integration, and the README lists the rest.
 
-- In run signoff-run-1 one port register of the top, the first flop of scan chain 2, is clocked
-  64.7 ps after the registers' mean at SS, where 47.05 ps is allowed. Chip timing of
-  ``scan_in[2]`` sees that register 17.7 ps later than the budget assumes.
+- In release run release-1 every port register of both levels is clocked within 47.05 ps of its
+  level's mean at SS, TT and FF (sign-off ``clocks``), so the port budgets above hold as stated.
 - The clock figures above come from earlier runs. The Liberty views of the hand-off carry the
   insertion delay of both clocks at each corner and are the reference.
-- The IR figures above come from commit 49629ee. In run signoff-run-1 the worse rail dropped
-  0.25% in the tile and 1.18% at the top.
+- The IR figures above come from commit 49629ee. In release run release-1 the worse rail
+  dropped 0.25% in the tile and 1.18% at the top.

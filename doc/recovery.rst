@@ -1,11 +1,11 @@
 Halling-GTR Vt recovery
 =======================
 
-Both levels close with most of their cells at LVT (93.5% in the tile, 75.9% at the top in run
-top-route-2). The specification asks for at least 32% RVT cells at each level after a leakage
+Both levels close with most of their cells at LVT (93.5% in the tile, 77.6% at the top in release
+run release-1). The specification asks for at least 32% RVT cells at each level after a leakage
 recovery, at most 35% SLVT, no setup or hold violation, and the leakage at TT before and after.
 The recovery is an ECO on the closed database of each level (``build/gtr_tile`` for the tile,
-``build/gtr_top/eco`` for the top after its timing ECO round), run by ``make tile-vt`` and
+``build/gtr_top/eco2`` for the top after its two timing rounds), run by ``make tile-vt`` and
 ``make top-vt`` with ``flow/scripts/vt_recovery.tcl`` and the settings in each level's
 ``flow/<level>/eco.tcl``. It only moves cells from LVT to their RVT twins. The twin has the same
 footprint and pins, so placement and routing stay as they are. The final stage then extracts the
@@ -87,8 +87,8 @@ databases, or a top and the tile views it is timed with, come from different bui
 Tile
 ----
 
-Tile Vt recovery, built from commit 7db343d. The recovery took 11 rounds, 10 of about 400 cells
-and one of 308, and swapped 4,305 cells. Three single cells failed and stayed at LVT::
+Tile Vt recovery, release run release-1 (commit f41fe11). The recovery took 11 rounds, 10 of
+about 400 cells and one of 308, and swapped 4,305 cells. Three single cells failed and stayed at LVT::
 
     round 4: 399 swapped, RVT 16.0%, setup SS 16.7 ps, hold FF 6.5 ps
     round 11: 308 swapped, RVT 33.0%, setup SS 16.7 ps, hold FF 6.5 ps
@@ -139,11 +139,18 @@ summary, timed with the flow SDC, gives 0.0136 mW after.
 Top
 ---
 
-Top Vt recovery, run signoff-run-1 (commit 9fa7184 for the top's second timing round, built
-on the clean run of commit a98835f). The recovery started from the top's closed database
-(``build/gtr_top/eco2``), read the recovered tile's views, and swapped 3,542 cells from LVT to
-RVT. The table is ``make vt-report`` at commit 7a608f5 on that run's databases. Figures marked
-as estimates rest on the typical-only SRAM model or on the tile's abstract views.
+Top Vt recovery, release run release-1 (a clean ``make signoff`` from a fresh clone of commit
+f41fe11). The recovery started from the top's closed database (``build/gtr_top/eco2``), read the
+recovered tile's views, and swapped 3,462 cells from LVT to RVT in six rounds; nine single cells
+failed and stayed at LVT::
+
+    round 5: 269 swapped, RVT 33.0%, setup SS 8.0 ps, hold FF 5.5 ps
+    round 6: 1 swapped, RVT 33.0%, setup SS 8.0 ps, hold FF 5.5 ps
+    swapped_cells 3462
+    kept_at_lvt 9
+
+The table is ``make vt-report`` on that run's databases. Figures marked as estimates rest on the
+typical-only SRAM model or on the tile's abstract views.
 
 .. list-table::
    :header-rows: 1
@@ -152,20 +159,20 @@ as estimates rest on the typical-only SRAM model or on the tile's abstract views
      - before
      - after
    * - logic cells (the 16 macros counted)
-     - 28,610
-     - 28,610
+     - 28,728
+     - 28,728
    * - SLVT cells
      - 400 (1.4%)
      - 400 (1.4%)
    * - LVT cells
-     - 22,294 (77.9%)
-     - 18,752 (65.5%)
+     - 22,293 (77.6%)
+     - 18,831 (65.5%)
    * - RVT cells
-     - 5,900 (20.6%)
-     - 9,442 (33.0%)
+     - 6,019 (21.0%)
+     - 9,481 (33.0%)
    * - leakage at TT, own cells
      - 0.0374 mW
-     - 0.0327 mW (-12.7%)
+     - 0.0328 mW (-12.4%)
    * - leakage at TT, eight tiles
      - 0.1512 mW
      - 0.1095 mW (-27.6%)
@@ -174,17 +181,23 @@ as estimates rest on the typical-only SRAM model or on the tile's abstract views
      - 1.0312 mW
    * - leakage at TT, total (estimate)
      - 1.2198 mW
-     - 1.1734 mW (-3.8%)
+     - 1.1735 mW (-3.8%)
    * - setup WNS at SS (estimate)
-     - +15.7 ps
-     - +7.1 ps
+     - +16.7 ps
+     - +8.1 ps
+   * - hold WNS at SS (estimate)
+     - +12.6 ps
+     - +12.6 ps
+   * - setup WNS at FF (estimate)
+     - +241.2 ps
+     - +241.2 ps
    * - hold WNS at FF (estimate)
-     - +5.2 ps
-     - +5.1 ps
+     - +5.6 ps
+     - +5.5 ps
 
 The SRAMs' typical-only model gives 128.9 uW each at every corner, 85% of the total before, so
-the whole top saves only 3.8% while its own cells save 12.7% and the tiles 27.6%. The tile's
+the whole top saves only 3.8% while its own cells save 12.4% and the tiles 27.6%. The tile's
 views carry no leakage, so the tiles' row is eight times the leakage of the tile database behind
-the views. The recovery at the top spends setup slack down to +7.1 ps at SS, above its floor of
-5 ps; hold is unchanged within 0.1 ps. Sign-off of the recovered top is in the run record
-``runs/signoff-run-1.rst``.
+the views. The recovery at the top spends setup slack down to +8.1 ps at SS, above its floor of
+5 ps; hold is unchanged within 0.1 ps. Sign-off of the recovered top is in the release record
+``runs/release-1.rst``.

@@ -354,6 +354,11 @@ The PDR and k-induction results are unbounded proofs. The following stays unprov
 - That every tile gets at least the minimum reset from the top is read from the top's RTL and
   is not proved.
 - Scan shift (``scan_en`` high) and start states other than all zeros are not covered.
+- In release run release-1 the top's draw left the same five survivors (sign-off 1.6d numbers
+  top 5 as 6), and sign-off's analysis of them was stopped for memory (``yosys exited with
+  -9``) while other runs shared the machine, so none of the five was tried there; the bars
+  passed without it. The equivalence of top 5, 90, 93 and 100 rests on earlier runs of that
+  analysis, and top 99 on ``make formal``.
 - The sign-off command still counts the three as survivors. Its prover allows resets shorter
   than 6 cycles, under which tile 106 and top 99 do change an output, and it does not decide
   tile 94 in its time. The figures in the first table are therefore unchanged.

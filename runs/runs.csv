@@ -31,3 +31,10 @@ signoff-run-1,a98835f,gtr_top,eco,15.7,0.0,0.6,0,0,28197,,first timing round as 
 signoff-run-1,6819876,gtr_top,eco,15.5,0.0,-4.3,0,0,,,first timing round with output buffers, clock-gate moves and slew repair; hold -4.3 ps at SS on drops registers
 signoff-run-1,9fa7184,gtr_top,eco2,15.7,0.0,5.2,0,0,28594,,second timing round: 132 hold buffers; sign-off +15.7 ps and +5.2 ps; port_skew fails on one register
 signoff-run-1,9fa7184,gtr_top,vt,7.1,0.0,5.1,0,0,28594,,Vt recovery on the recovered tile: RVT 20.6% to 33.0%
+release-1,f41fe11,gtr_tile,8_final,22.0,0.0,6.5,0,0,15949,2360,clean make signoff from a fresh clone; sign-off setup +22.0 ps and hold +6.5 ps; SIGNOFF PASS with --release
+release-1,f41fe11,gtr_tile,vt,16.7,0.0,6.5,0,0,15949,2360,Vt recovery: RVT 6.0% to 33.0%; SIGNOFF PASS of gtr_tile_vt with --release
+release-1,f41fe11,gtr_top,7_2_route,,,,0,0,,,detailed route 53 min at 8 threads; 0 router violations
+release-1,f41fe11,gtr_top,8_final,11.8,0.0,-0.9,0,0,,,base final before the timing rounds (flow's report)
+release-1,f41fe11,gtr_top,eco,16.4,0.0,1.7,0,0,,,first timing round: 274 output buffers, 6 clock gates moved up, clkbuf_leaf_12_clk removed; 566 cells, 1101 nets
+release-1,f41fe11,gtr_top,eco2,16.7,0.0,5.6,0,0,28712,4229,second timing round: hold on extracted parasitics, 86 cells; SIGNOFF PASS with --release
+release-1,f41fe11,gtr_top,vt,8.0,0.0,5.5,0,0,28712,4229,Vt recovery on the recovered tile: RVT 21.0% to 33.0%; SIGNOFF PASS of gtr_top_vt with --release

@@ -8,54 +8,57 @@ tiles (`gtr_tile`, four interleaved tracks each, with a 16-tap interpolating fil
 level (`gtr_top`) that holds the sample feeders, the weighted reduction and normalization, the
 global loop and eight 256x64 SRAM buffers for the detector streams.
 
-![gtr_top of run signoff-run-1 after its two timing rounds: eight tiles in two columns, the SRAM stacks and the logic in the spine; M2 to M6 shown](runs/pictures/gtr_top.png)
+![gtr_top of release run release-1 after its two timing rounds: eight tiles in two columns, the SRAM stacks and the logic in the spine; M2 to M6 shown](runs/pictures/gtr_top.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout (run signoff-run-1,
-`runs/signoff-run-1.rst`) built both levels, the top's timing rounds, both Vt recoveries and the
-hand-off views. The tile and its Vt recovery give SIGNOFF PASS. The top fails one item: one port
-register of 1,173, the first flop of scan chain 2, is clocked 64.7 ps after the registers' mean
-at SS where 47.05 ps is allowed (`signoff/pending`). Flat timing across both levels, clock
-levels, the scan shift through every chain at both levels, the Vt mix, the IR sum, the four-state
-run and the floorplan and scan targets pass, and the hand-off views are built.
+Release 1.0 is commit f41fe11. One `make signoff` from a fresh clone of it, with an empty
+`build/` (release run release-1, `runs/release-1.rst`), built both levels, the top's two timing
+rounds, both Vt recoveries and the hand-off views, and ran the own checks; the sign-off of its
+databases followed in runs of their own, first with `--record` and then with `--release`.
+All four configurations give SIGNOFF PASS with `--release`: the tile (28 checks), the top (30),
+the recovered tile (29) and the recovered top (31), with `signoff/pending` empty. The own checks
+pass: flat timing across both levels, clock levels and the IR sum on the base and the recovered
+pair, the scan shift through every chain at both levels, the Vt mix, the four-state run and the
+floorplan and scan targets; the hand-off views are built from the recovered databases. The
+design is signed off, with the estimates and open items listed below. The sign-off steps of the
+`make signoff` call itself stopped on a wrong flag and were run by hand on its databases (see
+the open items).
 
 ## Targets and results
 
-Figures are from run signoff-run-1 unless the row says otherwise. It started empty at commit
-a98835f, and `make signoff` was called again at 6819876 and 9fa7184 after fixes to the top's
-timing rounds; each call rebuilt only the stages whose inputs had changed.
+Figures are from release run release-1 at commit f41fe11 unless the row says otherwise.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | a98835f, signoff-run-1 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `clocks` failed (port skew, one register) | 9fa7184, signoff-run-1 |
-| sign-off, tile Vt recovery | SIGNOFF PASS | SIGNOFF PASS, 28 checks (frozen among them), recorded | a98835f, signoff-run-1 |
-| sign-off, top Vt recovery | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, `clocks` (the same register) and `macros` failed; `macros` passes alone with the configuration of 3bbc9bf (run record) | 9fa7184, signoff-run-1 |
-| core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +22.0 ps, top +15.7 ps (sign-off) | signoff-run-1 |
-| hold at FF | >= 0 | tile +6.5 ps, top +5.2 ps (sign-off) | signoff-run-1 |
-| port-register skew | within 47.05 ps of the mean | tile 10.8 ps; top 64.7 ps on one register, the other 1,172 within | 9fa7184, signoff-run-1 |
-| flat timing across both levels | WNS >= 0, both modes, SS and FF | base pair: func setup +15.7 ps at SS, hold +5.2 ps at FF; recovered pair: +7.1 ps, +5.1 ps; shift met | 9fa7184, signoff-run-1 |
-| clock levels | each tile copy within 47 ps of the top's mean | pass at SS and FF, base and recovered pair | 9fa7184, signoff-run-1 |
-| throughput (bench) | >= 7.98 samples per cycle | 8.0 | signoff-run-1, sign-off bench |
-| global loop latency (bench, ports) | <= 18 cycles | 16 | signoff-run-1, sign-off bench |
-| tile outline | at most 3753.5 um2 (61.236 x 61.290 um, frozen) | 3753.2 um2 | signoff-run-1 |
-| top outline | at most 51130.0 um2 (180.522 x 283.230 um, frozen) | 51129.2 um2 | signoff-run-1 |
-| tile utilization | 62% from the scan netlist, placed 60 to 68% | 62.1% placed, 65.7% on the final database (fill aside) | signoff-run-1 |
-| tile cells | estimate 23,000 (specification); planned about 16,000 at 16 taps; locked setting 46,000 | 15,264 synthesized, 15,949 placed logic cells | signoff-run-1 |
-| top cells (own) | estimate 16,000 (specification); locked setting 32,000 | 20,461 synthesized, 28,594 placed (buffers, hold buffers and ties included) | signoff-run-1 |
-| SLVT share | <= 35% of cells | tile 0.5%, top 1.4% | signoff-run-1 |
-| RVT after recovery | >= 32% of cells | tile 6.0% to 33.0%, top 20.6% to 33.0% | signoff-run-1 |
-| leakage at TT, before and after recovery | reported | sign-off: tile 0.0200 to 0.0147 mW. `make vt-report`: tile 0.0189 to 0.0137 mW; top own cells 0.0374 to 0.0327 mW, eight tiles 0.151 to 0.110 mW, eight SRAMs 1.031 mW (estimate), total 1.220 to 1.173 mW | signoff-run-1, `doc/recovery.rst` |
-| power at TT, workload | reported | tile 8.91 mW, top 144.5 mW (tiles at their own figure) | signoff-run-1 |
-| static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.25%, top 1.18% (worse rail); IR sum passes for the base and the recovered pair | signoff-run-1 |
-| channels between tiles | <= 10 um | 8.0 um | signoff-run-1 |
-| scan chains | tile 4, top 8 core and 1 configuration | final netlists: tile 4 chains of 613 to 615 flops, top 9 chains of 79 to 3,333 flops (25,001 flops), loaded, captured and unloaded | signoff-run-1 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff-run-1 |
-| mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20; top 29 of 30, 16 of 20; the three survivors that change no output are proved equivalent under the reset rule (`make formal`) | signoff-run-1 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | f41fe11, release-1 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | f41fe11, release-1 |
+| sign-off, tile Vt recovery | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (frozen among them) | f41fe11, release-1 |
+| sign-off, top Vt recovery | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks (frozen and the tile level among them) | f41fe11, release-1 |
+| core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +22.0 ps, top +16.7 ps; recovered tile +16.7 ps, recovered top +8.0 ps (sign-off) | f41fe11, release-1 |
+| hold at FF | >= 0 | tile +6.5 ps, top +5.6 ps; recovered +6.5 ps and +5.5 ps (sign-off) | f41fe11, release-1 |
+| port-register skew | within 47.05 ps of the mean | every port register of both levels within it (sign-off `clocks`, 16 of 16 items at the top) | f41fe11, release-1 |
+| flat timing across both levels | WNS >= 0, both modes, SS and FF | base pair: func setup +16.7 ps at SS, hold +5.6 ps at FF; recovered pair: +8.0 ps, +5.5 ps; shift met | f41fe11, release-1 |
+| clock levels | each tile copy within 47 ps of the top's mean | pass at SS and FF, base and recovered pair | f41fe11, release-1 |
+| throughput (bench) | >= 7.98 samples per cycle | 8.0 | f41fe11, release-1 |
+| global loop latency (bench, ports) | <= 18 cycles | 16 | f41fe11, release-1 |
+| tile outline | at most 3753.5 um2 (61.236 x 61.290 um, frozen) | 3753.2 um2 | f41fe11, release-1 |
+| top outline | at most 51130.0 um2 (180.522 x 283.230 um, frozen) | 51129 um2 | f41fe11, release-1 |
+| tile utilization | 62% from the scan netlist, placed 60 to 68% | 65.7% on the final database (fill aside) | f41fe11, release-1 |
+| tile cells | estimate 23,000 (specification); planned about 16,000 at 16 taps; locked setting 46,000 | 15,264 synthesized, 15,949 logic cells on the final database | f41fe11, release-1 |
+| top cells (own) | estimate 16,000 (specification); locked setting 32,000 | 20,461 synthesized, 28,712 on the final database (buffers, hold buffers and ties included) | f41fe11, release-1 |
+| SLVT share | <= 35% of cells | tile 0.5%, top 1.4% | f41fe11, release-1 |
+| RVT after recovery | >= 32% of cells | tile 6.0% to 33.0%, top 21.0% to 33.0% | f41fe11, release-1 |
+| leakage at TT, before and after recovery | reported | sign-off: tile 0.0200 to 0.0147 mW. `make vt-report`: tile 0.0189 to 0.0137 mW; top own cells 0.0374 to 0.0328 mW, eight tiles 0.151 to 0.110 mW, eight SRAMs 1.031 mW (estimate), total 1.220 to 1.173 mW (estimate) | f41fe11, release-1, `doc/recovery.rst` |
+| power at TT, workload | reported | tile 8.91 mW, top 144.5 mW (tiles at their own figure); recovered 8.77 mW and 143.3 mW | f41fe11, release-1 |
+| static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.25%, top 1.18% (worse rail); IR sum 1.43% (base pair) and 1.42% (recovered pair) on the worse rail | f41fe11, release-1 |
+| channels between tiles | <= 10 um | 7.97 to 8.02 um (own floorplan check) | f41fe11, release-1 |
+| scan chains | tile 4, top 8 core and 1 configuration | final netlists: tile 4 chains of 613 to 615 flops, top 9 chains of 79 to 3,333 flops (25,001 flops), loaded, captured and unloaded | f41fe11, release-1 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | f41fe11, release-1 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20; top 29 of 30, 16 of 20; of the survivors, three are proved equivalent under the reset rule (`make formal`), and sign-off's own analysis of the top's survivors was stopped for memory in this run (`doc/verification.rst`) | f41fe11, release-1 |
+| CI | passes from a fresh clone | 13 passed in 3,881 s (fresh clone of f41fe11, beside the release run's flow); earlier 4,174 s (fresh clone) and 3,956 s (landing CI) | see Building and testing |
 
 Every figure that involves the SRAM rests on the platform's typical-only `fakeram_256x64` model,
 and sign-off times the top with the tile's Liberty views (the flat check reads both netlists), so
-those figures are estimates. Run names refer to
-`runs/runs.csv` and the run records in `runs/`.
+those figures are estimates. Run names refer to `runs/runs.csv` and the run records in `runs/`.
 
 ## Layout of the repository
 
@@ -98,18 +101,25 @@ four sign-off configurations (`gtr_tile`, `gtr_top`, `gtr_tile_vt`, `gtr_top_vt`
 `shift` at SS, TT and FF, then the own checks (four-state run, floorplan and scan targets, scan
 shift through every chain at both levels, flat timing and clock levels on the base and the
 recovered pair, Vt mix, IR sum) and the hand-off views. Each step writes its status to
-`build/signoff/status`, and the target fails at the end if any step failed. It takes about four
-hours at 8 routing threads; the top's detailed route (47 minutes), its two timing rounds (39 and
-36 minutes) and the scan shift simulation of the top (about 80 minutes) are the longest steps.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+`build/signoff/status`, and the target fails at the end if any step failed. In release run
+release-1 the call took 4 hours (its sign-off steps stopped at once, see the open items) at 8
+routing threads; the top's detailed route (53 minutes), its two timing rounds (40 and 32 minutes)
+and the scan shift simulation of the top (76 minutes) are the longest steps, and each top
+sign-off run takes about 35 minutes.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release is judged afterwards, in runs of
+their own, with `signoff run signoff/NAME.toml --release` for each of the four configurations:
+signoff refuses `--release` together with `--record` (SIGNOFF ERROR), since a release compares its
+figures with the record.
 
 `make ci` runs the landing checks side by side: the model's lock study, the generated files, the
 function checks of both levels, the four-state run, the formal proofs, the tile flow through
 global placement with its floorplan check and that check's failing inputs, and the early sign-off
 of the placed tile and the synthesized top. The top's mutant proofs take about 22 GB each, so
-they run last and on one core. One fresh-clone run took 70 minutes (12 passed, 0 failed) with
-the clean `make signoff` run on the same machine; the top's mutants took 65 of them. Three runs
-on an idle machine have not been made.
+they run last and on one core. Three CI runs from a fresh checkout have been timed, none on an
+idle machine: 4,174 s (12 passed, beside the clean `make signoff` of run signoff-run-1), 3,956 s
+(the landing CI of 8326496, as it reported) and 3,881 s (13 passed, fresh
+clone of f41fe11 with an empty `HOME`, beside the top's detailed route and first timing round of
+release run release-1). The top's mutants take about an hour of each.
 
 ## RTL freeze
 
@@ -120,17 +130,14 @@ reason.
 
 ## Open items
 
-- The top's port skew: one register over the limit (`signoff/pending`), so the top and the
-  recovered top are not signed off. The same clock-gate move that fixed the detector buffers'
-  256 registers has not been made for the packer gate in front of it.
-- The first timing round leaves `clkbuf_leaf_12_clk` in the top driving nothing, after the four
-  clock gates it fed moved one level up. It is a dead cell, and the next round should remove it.
-- Only one CI run with finished mutant proofs has been timed, on a loaded machine.
-- The release 1.0 runs (`signoff run --release`) have not been made, because the top does not
-  pass.
 - The SRAM and tile figures at the top are estimates (typical-only SRAM model, abstract views).
-- The flow's stream script ends with status 0 on its own error message under KLayout 0.30.8; the
-  stage still stops because its output is missing, but the message is lost.
+- In the release run, sign-off's own analysis of the top's mutant survivors (whether a survivor
+  changes no output) ran out of memory (`yosys exited with -9`) while other runs shared the
+  machine, so it counted five survivors untried; the mutant bars passed without it (29 of 30,
+  16 of 20). `doc/verification.rst` gives what answers each survivor.
+- The release run's `make signoff` call combined `--record` and `--release`, which signoff
+  refuses, so its four sign-off steps and the two IR-sum steps were run again by hand on the same
+  databases (`runs/release-1.rst`).
 - A track in the Mueller and Muller false lock at 0.5 UI keeps a weight of about 149 with the
   default threshold (8192). A threshold of 2048 removes it but slows acquisition from a cold start
   through the coast windows. The default stays at 8192, and the trade-off is in the specification.
