@@ -38,3 +38,8 @@ release-1,f41fe11,gtr_top,8_final,11.8,0.0,-0.9,0,0,,,base final before the timi
 release-1,f41fe11,gtr_top,eco,16.4,0.0,1.7,0,0,,,first timing round: 274 output buffers, 6 clock gates moved up, clkbuf_leaf_12_clk removed; 566 cells, 1101 nets
 release-1,f41fe11,gtr_top,eco2,16.7,0.0,5.6,0,0,28712,4229,second timing round: hold on extracted parasitics, 86 cells; SIGNOFF PASS with --release
 release-1,f41fe11,gtr_top,vt,8.0,0.0,5.5,0,0,28712,4229,Vt recovery on the recovered tile: RVT 21.0% to 33.0%; SIGNOFF PASS of gtr_top_vt with --release
+signoff-run-2,5be5672,gtr_tile,8_final,22.0,0.0,6.5,0,0,15949,2360,one make signoff from a fresh clone with SIGNOFF_FLAGS=--record; final netlist identical to release-1; SIGNOFF PASS from the call's own step
+signoff-run-2,5be5672,gtr_tile,vt,16.7,0.0,6.5,0,0,15949,2360,Vt recovery: RVT 6.0% to 33.0%; SIGNOFF PASS of gtr_tile_vt from the call's own step
+signoff-run-2,5be5672,gtr_top,8_final,11.8,0.0,-0.9,0,0,,,base final before the timing rounds (flow's report)
+signoff-run-2,5be5672,gtr_top,eco2,16.7,0.0,5.6,0,0,28712,4229,after both timing rounds; netlist identical to release-1; SIGNOFF PASS from the call's own step
+signoff-run-2,5be5672,gtr_top,vt,8.0,0.0,5.5,0,0,28712,4229,Vt recovery: RVT 21.0% to 33.0%; SIGNOFF PASS of gtr_top_vt from the call's own step; 0 runs failed in 12200 s

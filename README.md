@@ -8,52 +8,54 @@ tiles (`gtr_tile`, four interleaved tracks each, with a 16-tap interpolating fil
 level (`gtr_top`) that holds the sample feeders, the weighted reduction and normalization, the
 global loop and eight 256x64 SRAM buffers for the detector streams.
 
-![gtr_top of release run release-1 after its two timing rounds: eight tiles in two columns, the SRAM stacks and the logic in the spine; M2 to M6 shown](runs/pictures/gtr_top.png)
+![gtr_top of sign-off run signoff-run-2 (the same layout as release run release-1) after its two timing rounds: eight tiles in two columns, the SRAM stacks and the logic in the spine; M2 to M6 shown](runs/pictures/gtr_top.png)
 
-Release 1.0 is commit f41fe11. One `make signoff` from a fresh clone of it, with an empty
-`build/` (release run release-1, `runs/release-1.rst`), built both levels, the top's two timing
-rounds, both Vt recoveries and the hand-off views, and ran the own checks; the sign-off of its
-databases followed in runs of their own, first with `--record` and then with `--release`.
-All four configurations give SIGNOFF PASS with `--release`: the tile (28 checks), the top (30),
-the recovered tile (29) and the recovered top (31), with `signoff/pending` empty. The own checks
-pass: flat timing across both levels, clock levels and the IR sum on the base and the recovered
-pair, the scan shift through every chain at both levels, the Vt mix, the four-state run and the
-floorplan and scan targets; the hand-off views are built from the recovered databases. The
-design is signed off, with the estimates and open items listed below. The sign-off steps of the
-`make signoff` call itself stopped on a wrong flag and were run by hand on its databases (see
-the open items).
+Release 1.0 is commit f41fe11. One `make signoff` from a fresh clone with an empty `build/`
+(sign-off run signoff-run-2 at 5be5672, which changes only documents against f41fe11,
+`runs/signoff-run-2.rst`) built both levels, the top's two timing rounds, both Vt recoveries and
+the hand-off views, and its own sign-off steps gave SIGNOFF PASS at all four configurations with
+`--record`: the tile (27 checks), the top (29), the recovered tile (28) and the recovered top (30),
+with `signoff/pending` empty, and every own check of the call passed: flat timing across both
+levels, clock levels and the IR sum on the base and the recovered pair, the scan shift through
+every chain at both levels, the Vt mix, the four-state run and the floorplan and scan targets. The
+call ended with `signoff: 0 runs failed` in 12,200 s. It repeated release run release-1
+(`runs/release-1.rst`) exactly: the same final netlists and the same recorded figures. On
+release-1's databases all four configurations also give SIGNOFF PASS with `--release` (28, 30,
+29 and 31 checks, the record compared). The design is signed off, with the estimates and open
+items listed below.
 
 ## Targets and results
 
-Figures are from release run release-1 at commit f41fe11 unless the row says otherwise.
+Figures are from sign-off run signoff-run-2 at commit 5be5672 (the design of f41fe11), which gave
+the same figures as release run release-1 at f41fe11, unless the row says otherwise.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | f41fe11, release-1 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | f41fe11, release-1 |
-| sign-off, tile Vt recovery | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks (frozen among them) | f41fe11, release-1 |
-| sign-off, top Vt recovery | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks (frozen and the tile level among them) | f41fe11, release-1 |
-| core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +22.0 ps, top +16.7 ps; recovered tile +16.7 ps, recovered top +8.0 ps (sign-off) | f41fe11, release-1 |
-| hold at FF | >= 0 | tile +6.5 ps, top +5.6 ps; recovered +6.5 ps and +5.5 ps (sign-off) | f41fe11, release-1 |
-| port-register skew | within 47.05 ps of the mean | every port register of both levels within it (sign-off `clocks`, 16 of 16 items at the top) | f41fe11, release-1 |
-| flat timing across both levels | WNS >= 0, both modes, SS and FF | base pair: func setup +16.7 ps at SS, hold +5.6 ps at FF; recovered pair: +8.0 ps, +5.5 ps; shift met | f41fe11, release-1 |
-| clock levels | each tile copy within 47 ps of the top's mean | pass at SS and FF, base and recovered pair | f41fe11, release-1 |
-| throughput (bench) | >= 7.98 samples per cycle | 8.0 | f41fe11, release-1 |
-| global loop latency (bench, ports) | <= 18 cycles | 16 | f41fe11, release-1 |
-| tile outline | at most 3753.5 um2 (61.236 x 61.290 um, frozen) | 3753.2 um2 | f41fe11, release-1 |
-| top outline | at most 51130.0 um2 (180.522 x 283.230 um, frozen) | 51129 um2 | f41fe11, release-1 |
-| tile utilization | 62% from the scan netlist, placed 60 to 68% | 65.7% on the final database (fill aside) | f41fe11, release-1 |
-| tile cells | estimate 23,000 (specification); planned about 16,000 at 16 taps; locked setting 46,000 | 15,264 synthesized, 15,949 logic cells on the final database | f41fe11, release-1 |
-| top cells (own) | estimate 16,000 (specification); locked setting 32,000 | 20,461 synthesized, 28,712 on the final database (buffers, hold buffers and ties included) | f41fe11, release-1 |
-| SLVT share | <= 35% of cells | tile 0.5%, top 1.4% | f41fe11, release-1 |
-| RVT after recovery | >= 32% of cells | tile 6.0% to 33.0%, top 21.0% to 33.0% | f41fe11, release-1 |
-| leakage at TT, before and after recovery | reported | sign-off: tile 0.0200 to 0.0147 mW. `make vt-report`: tile 0.0189 to 0.0137 mW; top own cells 0.0374 to 0.0328 mW, eight tiles 0.151 to 0.110 mW, eight SRAMs 1.031 mW (estimate), total 1.220 to 1.173 mW (estimate) | f41fe11, release-1, `doc/recovery.rst` |
-| power at TT, workload | reported | tile 8.91 mW, top 144.5 mW (tiles at their own figure); recovered 8.77 mW and 143.3 mW | f41fe11, release-1 |
-| static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.25%, top 1.18% (worse rail); IR sum 1.43% (base pair) and 1.42% (recovered pair) on the worse rail | f41fe11, release-1 |
-| channels between tiles | <= 10 um | 7.97 to 8.02 um (own floorplan check) | f41fe11, release-1 |
-| scan chains | tile 4, top 8 core and 1 configuration | final netlists: tile 4 chains of 613 to 615 flops, top 9 chains of 79 to 3,333 flops (25,001 flops), loaded, captured and unloaded | f41fe11, release-1 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | f41fe11, release-1 |
-| mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20; top 29 of 30, 16 of 20; of the survivors, three are proved equivalent under the reset rule (`make formal`), and sign-off's own analysis of the top's survivors was stopped for memory in this run (`doc/verification.rst`) | f41fe11, release-1 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS in the `make signoff` call, 27 checks with `--record`; with `--release` 28 checks (f41fe11, release-1) | 5be5672, signoff-run-2 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS in the `make signoff` call, 29 checks with `--record`; with `--release` 30 checks (f41fe11, release-1) | 5be5672, signoff-run-2 |
+| sign-off, tile Vt recovery | SIGNOFF PASS | SIGNOFF PASS in the `make signoff` call, 28 checks with `--record` (frozen among them); with `--release` 29 checks (f41fe11, release-1) | 5be5672, signoff-run-2 |
+| sign-off, top Vt recovery | SIGNOFF PASS | SIGNOFF PASS in the `make signoff` call, 30 checks with `--record` (frozen and the tile level among them); with `--release` 31 checks (f41fe11, release-1) | 5be5672, signoff-run-2 |
+| core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +22.0 ps, top +16.7 ps; recovered tile +16.7 ps, recovered top +8.0 ps (sign-off) | 5be5672, signoff-run-2 |
+| hold at FF | >= 0 | tile +6.5 ps, top +5.6 ps; recovered +6.5 ps and +5.5 ps (sign-off) | 5be5672, signoff-run-2 |
+| port-register skew | within 47.05 ps of the mean | every port register of both levels within it (sign-off `clocks`, 16 of 16 items at the top) | 5be5672, signoff-run-2 |
+| flat timing across both levels | WNS >= 0, both modes, SS and FF | base pair: func setup +16.7 ps at SS, hold +5.6 ps at FF; recovered pair: +8.0 ps, +5.5 ps; shift met | 5be5672, signoff-run-2 |
+| clock levels | each tile copy within 47 ps of the top's mean | pass at SS and FF, base and recovered pair | 5be5672, signoff-run-2 |
+| throughput (bench) | >= 7.98 samples per cycle | 8.0 | 5be5672, signoff-run-2 |
+| global loop latency (bench, ports) | <= 18 cycles | 16 | 5be5672, signoff-run-2 |
+| tile outline | at most 3753.5 um2 (61.236 x 61.290 um, frozen) | 3753.2 um2 | 5be5672, signoff-run-2 |
+| top outline | at most 51130.0 um2 (180.522 x 283.230 um, frozen) | 51129 um2 | 5be5672, signoff-run-2 |
+| tile utilization | 62% from the scan netlist, placed 60 to 68% | 65.7% on the final database (fill aside) | 5be5672, signoff-run-2 |
+| tile cells | estimate 23,000 (specification); planned about 16,000 at 16 taps; locked setting 46,000 | 15,264 synthesized, 15,949 logic cells on the final database | 5be5672, signoff-run-2 |
+| top cells (own) | estimate 16,000 (specification); locked setting 32,000 | 20,461 synthesized, 28,712 on the final database (buffers, hold buffers and ties included) | 5be5672, signoff-run-2 |
+| SLVT share | <= 35% of cells | tile 0.5%, top 1.4% | 5be5672, signoff-run-2 |
+| RVT after recovery | >= 32% of cells | tile 6.0% to 33.0%, top 21.0% to 33.0% | 5be5672, signoff-run-2 |
+| leakage at TT, before and after recovery | reported | sign-off: tile 0.0200 to 0.0147 mW. `make vt-report`: tile 0.0189 to 0.0137 mW; top own cells 0.0374 to 0.0328 mW, eight tiles 0.151 to 0.110 mW, eight SRAMs 1.031 mW (estimate), total 1.220 to 1.173 mW (estimate) | 5be5672, signoff-run-2 (`make vt-report` on its databases after the call gave the tables of release-1, commit line aside), `doc/recovery.rst` |
+| power at TT, workload | reported | tile 8.91 mW, top 144.5 mW (tiles at their own figure); recovered 8.77 mW and 143.3 mW | 5be5672, signoff-run-2 |
+| static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.25%, top 1.18% (worse rail); IR sum 1.43% (base pair) and 1.42% (recovered pair) on the worse rail | 5be5672, signoff-run-2 |
+| channels between tiles | <= 10 um | 7.97 to 8.02 um (own floorplan check) | 5be5672, signoff-run-2 |
+| scan chains | tile 4, top 8 core and 1 configuration | final netlists: tile 4 chains of 613 to 615 flops, top 9 chains of 79 to 3,333 flops (25,001 flops), loaded, captured and unloaded | 5be5672, signoff-run-2 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 5be5672, signoff-run-2 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20; top 29 of 30, 16 of 20; of the survivors, three are proved equivalent under the reset rule (`make formal`), and sign-off's own analysis of the top's survivors was stopped for memory in both runs (`doc/verification.rst`) | 5be5672, signoff-run-2; the same in f41fe11, release-1 |
 | CI | passes from a fresh clone | 13 passed in 3,881 s (fresh clone of f41fe11, beside the release run's flow); earlier 4,174 s (fresh clone) and 3,956 s (landing CI) | see Building and testing |
 
 Every figure that involves the SRAM rests on the platform's typical-only `fakeram_256x64` model,
@@ -101,11 +103,11 @@ four sign-off configurations (`gtr_tile`, `gtr_top`, `gtr_tile_vt`, `gtr_top_vt`
 `shift` at SS, TT and FF, then the own checks (four-state run, floorplan and scan targets, scan
 shift through every chain at both levels, flat timing and clock levels on the base and the
 recovered pair, Vt mix, IR sum) and the hand-off views. Each step writes its status to
-`build/signoff/status`, and the target fails at the end if any step failed. In release run
-release-1 the call took 4 hours (its sign-off steps stopped at once, see the open items) at 8
-routing threads; the top's detailed route (53 minutes), its two timing rounds (40 and 32 minutes)
-and the scan shift simulation of the top (76 minutes) are the longest steps, and each top
-sign-off run takes about 35 minutes.
+`build/signoff/status`, and the target fails at the end if any step failed. In sign-off run
+signoff-run-2 the call took 3 hours 23 minutes (12,200 s) at 8 routing threads, with nothing else
+running; the top's detailed route (41 minutes), its two timing rounds (34 and 29 minutes), the
+scan shift simulations of both levels (60 minutes) and the top's two sign-off runs (28 and 24 minutes,
+one after the other) are the longest steps.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release is judged afterwards, in runs of
 their own, with `signoff run signoff/NAME.toml --release` for each of the four configurations:
 signoff refuses `--release` together with `--record` (SIGNOFF ERROR), since a release compares its
@@ -131,13 +133,10 @@ reason.
 ## Open items
 
 - The SRAM and tile figures at the top are estimates (typical-only SRAM model, abstract views).
-- In the release run, sign-off's own analysis of the top's mutant survivors (whether a survivor
-  changes no output) ran out of memory (`yosys exited with -9`) while other runs shared the
-  machine, so it counted five survivors untried; the mutant bars passed without it (29 of 30,
+- In release-1 and signoff-run-2, sign-off's own analysis of the top's mutant survivors (whether
+  a survivor changes no output) ran out of memory (`yosys exited with -9`) while other runs shared
+  the machine, so it counted five survivors untried; the mutant bars passed without it (29 of 30,
   16 of 20). `doc/verification.rst` gives what answers each survivor.
-- The release run's `make signoff` call combined `--record` and `--release`, which signoff
-  refuses, so its four sign-off steps and the two IR-sum steps were run again by hand on the same
-  databases (`runs/release-1.rst`).
 - A track in the Mueller and Muller false lock at 0.5 UI keeps a weight of about 149 with the
   default threshold (8192). A threshold of 2048 removes it but slows acquisition from a cold start
   through the coast windows. The default stays at 8192, and the trade-off is in the specification.
