@@ -357,8 +357,13 @@ The PDR and k-induction results are unbounded proofs. The following stays unprov
 - In release run release-1 the top's draw left the same five survivors (sign-off 1.6d numbers
   top 5 as 6), and sign-off's analysis of them was stopped for memory (``yosys exited with
   -9``) while other runs shared the machine, so none of the five was tried there; the bars
-  passed without it. The equivalence of top 5, 90, 93 and 100 rests on earlier runs of that
-  analysis, and top 99 on ``make formal``.
+  passed without it. Sign-off run signoff-run-2 gave the same. The mutants check was then run
+  alone on signoff-run-2's databases (``signoff run signoff/gtr_top.toml --only mutants``,
+  nothing else on the machine). With two jobs, the first step proved top 6, 90, 93 and 100
+  equivalent, and the kernel stopped the second step's yosys at 24 GB while another proof ran
+  beside it. With one job the analysis ran to its end in 4,133 s (peak 26 GB): 30 of 30 and
+  19 of 20, with top 6, 90, 93 and 100 proved equivalent and top 99 left, which ``make formal``
+  proves under the reset rule.
 - The sign-off command still counts the three as survivors. Its prover allows resets shorter
   than 6 cycles, under which tile 106 and top 99 do change an output, and it does not decide
   tile 94 in its time. The figures in the first table are therefore unchanged.

@@ -221,3 +221,24 @@ After the call, ``make vt-report`` on the same databases wrote the Vt and leakag
 ``doc/recovery.rst``; apart from their commit line they equal release-1's. The layout pictures
 in ``runs/pictures`` were drawn again from this run's GDS (``make runs/pictures/gtr_tile.png
 runs/pictures/gtr_top.png`` with the GDS held by ``-o``) and are the committed files unchanged.
+
+The top's mutants, alone
+------------------------
+
+After the call, the top's mutants check ran alone on this run's databases, nothing else on the
+machine (``/usr/bin/time`` for the peak):
+
+- ``signoff run signoff/gtr_top.toml -j 2 --only mutants``: 1,231 s. The first step of the
+  survivor analysis proved top 6, 90, 93 and 100 equivalent; the kernel's OOM killer stopped the
+  second step's yosys at 24 GB with another proof beside it (``yosys exited with -9``), leaving
+  top 99.
+- ``signoff run signoff/gtr_top.toml -j 1 --only mutants``: 4,133 s, peak 26 GB. The analysis
+  ran to its end, with no note of a stopped step::
+
+      PASS  mutants      2 of 2 items passed, 4130 s
+      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+      95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+      note: survivor 99 (control): rtl/gtr_tile_filter.sv:128: gen_tile[6].u_tile.pins.reset_n stuck at 1 ...
+
+  Top 99 is the survivor that ``make formal`` proves under the reset rule. Each of these runs
+  gives SIGNOFF PARTIAL, as ``--only`` does, and neither is a verdict.

@@ -134,9 +134,11 @@ reason.
 
 - The SRAM and tile figures at the top are estimates (typical-only SRAM model, abstract views).
 - In release-1 and signoff-run-2, sign-off's own analysis of the top's mutant survivors (whether
-  a survivor changes no output) ran out of memory (`yosys exited with -9`) while other runs shared
-  the machine, so it counted five survivors untried; the mutant bars passed without it (29 of 30,
-  16 of 20). `doc/verification.rst` gives what answers each survivor.
+  a survivor changes no output) ran out of memory (`yosys exited with -9`) beside the other
+  steps, so it counted five survivors untried; the mutant bars passed without it (29 of 30,
+  16 of 20). Run alone with one job (`signoff run signoff/gtr_top.toml -j 1 --only mutants`,
+  4,133 s, 26 GB) on signoff-run-2's databases, it proved four of them equivalent (30 of 30,
+  19 of 20) and left top 99, which `make formal` proves; `doc/verification.rst` has the detail.
 - A track in the Mueller and Muller false lock at 0.5 UI keeps a weight of about 149 with the
   default threshold (8192). A threshold of 2048 removes it but slows acquisition from a cold start
   through the coast windows. The default stays at 8192, and the trade-off is in the specification.
