@@ -55,7 +55,7 @@ the same figures as release run release-1 at f41fe11, unless the row says otherw
 | channels between tiles | <= 10 um | 7.97 to 8.02 um (own floorplan check) | 5be5672, signoff-run-2 |
 | scan chains | tile 4, top 8 core and 1 configuration | final netlists: tile 4 chains of 613 to 615 flops, top 9 chains of 79 to 3,333 flops (25,001 flops), loaded, captured and unloaded | 5be5672, signoff-run-2 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 5be5672, signoff-run-2 |
-| mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20; top 29 of 30, 16 of 20; of the survivors, three are proved equivalent under the reset rule (`make formal`), and sign-off's own analysis of the top's survivors was stopped for memory in both runs (`doc/verification.rst`) | 5be5672, signoff-run-2; the same in f41fe11, release-1 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20; top 29 of 30, 16 of 20; of the survivors, three are proved equivalent under the reset rule (`make formal`), and sign-off's own analysis of the top's survivors was stopped for memory in both runs and finished when run alone with one job, leaving only top 99 (`doc/verification.rst`) | 5be5672, signoff-run-2; the same in f41fe11, release-1 |
 | CI | passes from a fresh clone | 13 passed in 3,881 s (fresh clone of f41fe11, beside the release run's flow); earlier 4,174 s (fresh clone) and 3,956 s (landing CI) | see Building and testing |
 
 Every figure that involves the SRAM rests on the platform's typical-only `fakeram_256x64` model,
