@@ -99,9 +99,10 @@ own-views-eco1: build/gtr_tile/eco1/6_final.odb build/gtr_top/eco1/6_final.odb
 	@$(MAKE) --no-print-directory check-views CHECK_STAGE=final CHECK_RECOVERY=eco1
 
 own-floorplan_eco1: build/gtr_tile/eco1/6_final.odb build/gtr_top/eco1/6_final.odb
-	$(call signoff_step,own_floorplan_eco1,$(MAKE) --no-print-directory flow-check-database \
-	  CHECK_DESIGN=gtr_tile CHECK_DATABASE=build/gtr_tile/eco1/6_final.odb && \
-	  $(MAKE) --no-print-directory flow-check-database CHECK_DESIGN=gtr_top CHECK_DATABASE=build/gtr_top/eco1/6_final.odb)
+	$(call signoff_step,own_floorplan_eco1,tile=0; top=0; $(MAKE) --no-print-directory flow-check-database \
+	  CHECK_DESIGN=gtr_tile CHECK_DATABASE=build/gtr_tile/eco1/6_final.odb || tile=$$?; \
+	  $(MAKE) --no-print-directory flow-check-database CHECK_DESIGN=gtr_top CHECK_DATABASE=build/gtr_top/eco1/6_final.odb \
+	  || top=$$?; exit $$((tile | top)))
 
 own-scan_eco1: own-views-eco1
 	$(call signoff_step,own_scan_eco1,$(MAKE) --no-print-directory check-scan CHECK_STAGE=final CHECK_RECOVERY=eco1)

@@ -184,10 +184,62 @@ run with ``--record`` that followed, on the same database, ended::
 Every wire of the tile is routed again (8,502 nets rerouted): an incremental detailed route of
 the changed nets alone stopped on untouched flops near the patch (``DRT-1231 Pin
 loop.count_ring[3][3]_reg/SI does not have access point``), so the script routes every net
-again from its kept guide. The issue's aim of rerouting the changed nets alone is missed;
-sign-off's frozen table does not keep layers, so frozen passes. More than 6 ps of the 10.1 ps
-setup margin at SS rests on the Vt swaps after the route. The own floorplan check fails its
-utilization target (69.3%, 60 to 68% allowed), a pending row. The scan shift through the four
-chains (615 to 679 flops, 2,538 scan flops) passed on the ECO's own views; it is not yet in a
-``make`` step's log. The top was not run again on this tile, and the flat timing, clock levels and
-IR sum on the ECO pair were not run.
+again from its kept guide. The aim of rerouting the changed nets alone is missed; sign-off's
+frozen table does not keep layers, so frozen passes. More than 6 ps of the 10.1 ps setup margin
+at SS rests on the Vt swaps after the route. The own floorplan check fails its utilization target
+(69.3%, 60 to 68% allowed), a pending row.
+
+Rerouting the changed nets alone: the attempts
+----------------------------------------------
+
+A variant of the route step was run by hand at 8 threads on the same start and patch, with the
+rest of ``flow/scripts/eco_function.tcl`` unchanged. It took the wires of the 1,318 changed nets
+away and ran the detailed route in rounds; after each round that stopped or ended with
+violations it took away the wires of the nets concerned and routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets without wires
+     - result
+   * - 1
+     - the 1,318 changed nets
+     - stopped in the third iteration, 9 minutes in: ``DRT-1231 Pin loop.count_ring\[3\]\[3\]_reg/SI
+       does not have access point`` (an untouched scan flop beside the patch; its SI net
+       ``_00623_`` is not a changed net)
+   * - 2
+     - and ``_00623_`` (1,319)
+     - ran all 64 iterations: 2,884 violations after the first, 651 from the sixth to the last
+       (239 shorts, 229 metal spacing, 141 end-of-line keep-out, 30 end-of-line spacing, 12
+       others)
+   * - 3
+     - and the 232 signal nets named in those 651 violations (1,551)
+     - 1,569 violations after the first iteration, the same 651 from the sixth to the last
+
+Where the 651 lie (cells under each violation's centre, on the placed database): 134 shorts on
+M2 in existing RVT scan flops, 147 spacing violations on M1 and M2 in the clock trees' BUFx12
+buffers (their root nets against the rails) and 30 in the clock gates, and most of the rest on
+M2 in new cells. The clock buffers' nets were routed again in round 3 and met the rails at the
+same places, so the cause is not the nets' own old wires; the full route of every net from the
+same guides is clean, and the cause was not found. A detailed-route check
+(``drt::check_drc``) of release 1.0's tile and of the recovered tile as they stand gives the same
+137 violations for both (95 end-of-line keep-out, 22 metal spacing, 13 corner spacing, 6
+end-of-line spacing, 1 minimum width), none of them on those clock nets, where the router's own
+report of the original route had none; sign-off's drc passes on all of them. The variant is not
+kept: the ECO routes every net again, and the miss is a ``signoff/pending`` row.
+
+The ECO built by make from a clean folder
+-----------------------------------------
+
+A fresh clone of a9295ae, whose ``build/`` held release 1.0's databases (copied, every file
+stamped with one time, so that no stage of release 1.0 ran again) and nothing of the ECO, ran
+``make top-eco1 tile-eco1 FLOW_THREADS=4 ROUTE_THREADS=8``: the patched copy and its cases, the
+patched tile's synthesis, the patch's synthesis, the ECO (865 s), its timing step (79 s), the
+final stage, the three views, the top's final stage and both GDS files. The tile's databases
+after the route, after the timing step and after the final stage, its netlist and its views, and
+the top's database, are byte for byte those that the scripts had built by hand and that sign-off
+passed (``gtr_tile_eco1`` with ``--record``). The tile's GDS differs from the hand-built one in
+1,200 bytes of time stamps; KLayout's layout comparison (``LayoutDiff``) finds no difference in
+its content. The top's GDS of the hand-built set held the earlier ECO tile and was not compared.
+

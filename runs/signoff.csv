@@ -68,6 +68,24 @@ gtr_top,setup_slack_ns,0.016664
 gtr_top,synth_cells,20461
 gtr_top,timed_endpoints,25872
 gtr_top,wire_length_um,266688
+gtr_top_eco1,bench_cycles,5704
+gtr_top_eco1,bench_loop_latency_cycles,16
+gtr_top_eco1,bench_samples_per_cycle,8
+gtr_top_eco1,bench_window_end_ns,4278.7
+gtr_top_eco1,bench_window_start_ns,981.5
+gtr_top_eco1,cell_area_um2,4229.34
+gtr_top_eco1,core_area_um2,50629.6
+gtr_top_eco1,die_area_um2,51129.2
+gtr_top_eco1,excepted_endpoints,896
+gtr_top_eco1,exceptions,9
+gtr_top_eco1,hold_slack_ns,0.005528
+gtr_top_eco1,max_delays_ns,40.823
+gtr_top_eco1,period_ns,0.941
+gtr_top_eco1,power_mw,144.858
+gtr_top_eco1,setup_slack_ns,0.008048
+gtr_top_eco1,synth_cells,20461
+gtr_top_eco1,timed_endpoints,25872
+gtr_top_eco1,wire_length_um,266688
 gtr_top_vt,bench_cycles,5704
 gtr_top_vt,bench_loop_latency_cycles,16
 gtr_top_vt,bench_samples_per_cycle,8

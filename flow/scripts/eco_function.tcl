@@ -689,7 +689,11 @@ global_route -end_incremental -congestion_report_file $report_dir/eco1_congestio
 # Every net is detail-routed again from its guide, and only the changed nets have new guides.
 # An incremental detailed route of this tile stopped in its third iteration (DRT-1231, three times
 # on untouched flops near the patch): its rip-up reaches D, SE and SI pins, whose M2 shapes the
-# existing wires meet away from the router's access points.
+# existing wires meet away from the router's access points. With the wire of that pin's net taken
+# away too, the incremental route ran to its end with 651 violations that 60 iterations did not
+# lower (shorts on M2 at existing scan flops, spacing on M1 and M2 at clock buffers and at the
+# new cells); with the wires of the 232 signal nets in those violations taken away as well, the
+# next route left the same 651 (runs/eco1-tile.rst). Routing every net again is clean.
 proc route_all {name} {
   global report_dir detailed_route_iterations
   foreach net [[ord::get_db_block] getNets] {
