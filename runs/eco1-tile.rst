@@ -243,3 +243,51 @@ passed (``gtr_tile_eco1`` with ``--record``). The tile's GDS differs from the ha
 1,200 bytes of time stamps; KLayout's layout comparison (``LayoutDiff``) finds no difference in
 its content. The top's GDS of the hand-built set held the earlier ECO tile and was not compared.
 
+Sign-off of the ECO pair on this database
+-----------------------------------------
+
+On the databases above (run eco1-clean's, equal to eco1-tile-1's), at 4 jobs each:
+
+- ``gtr_tile_eco1`` at a9295ae's configuration: SIGNOFF PASS, 29 checks (the record compared,
+  19 of 19 items); with ``--release`` at f49afa6, SIGNOFF PASS, 29 checks.
+- ``gtr_top_eco1`` with ``--record``, with frozen's start changed to the recovered top's DEF:
+  28 passed, and frozen, levels and record failed only with "nothing fails under the pending
+  row", since the three rows of the earlier run were still listed (frozen 9 of 9 items, levels
+  1 of 1, 18 figures written). With the rows removed, ``--release`` at f49afa6: SIGNOFF PASS,
+  31 checks (record 20 of 20 items). Its frozen figures are all zero: no cell added, removed,
+  resized or moved, no net rerouted. Setup +8.0 ps at SS and hold +5.5 ps at FF, as release 1.0's
+  recovered top, timed with the ECO tile's views. Sign-off's own analysis of the mutant
+  survivors stopped for memory again (``yosys exited with -9``) beside a flow run; one survivor
+  was left (top 100, which is release 1.0's top 99 in the unchanged filter), 19 of 20.
+- ``gtr_tile`` with ``--release`` at f49afa6 on release 1.0's tile: SIGNOFF PASS, 28 checks.
+
+Frozen's start of ``gtr_top_eco1``: the ECO top's database is written by the final stage from
+the recovered top, and since nothing of the top's own changes, it is equal to the recovered top's
+database byte for byte. Sign-off refuses such a start (``frozen.start is the final layout
+itself``), and read as a mistake of configuration that is what it should do. The start is now
+the recovered top's DEF, written by the same final stage as its database; from it frozen compares
+every kept item (ports, netlist, logic, clock tree, placement, base layers, pins, pin order,
+outline) with the ECO top's database.
+
+The project's own checks on the ECO pair (``make own-floorplan_eco1 own-scan_eco1 own-flat_eco1
+own-vt``, and ``checks/ir_sum.py`` on the two sign-off reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, both netlists, extracted parasitics
+     - PASS: func setup +8.0 ps (SS), +242.3 ps (FF); hold +12.6 ps (SS), +5.5 ps (FF); shift
+       setup +753.5 / +854.0 ps, hold +19.9 / +6.1 ps
+   * - clock levels
+     - PASS: the tile copies' means 18.3 to 23.9 ps after the top registers' mean at SS, 1.6 to
+       5.3 ps before it at FF, within 47 ps
+   * - IR sum
+     - PASS: VDD 0.26% + 1.07% = 1.34%, VSS 0.25% + 1.18% = 1.43%, within 2.5%
+   * - Vt mix
+     - PASS: tile SLVT 0.8%, RVT 36.8% (17,034 cells); top SLVT 1.4%, RVT 33.0%
+   * - floorplan and scan targets
+     - tile FAIL on utilization alone (69.3%, 60 to 68%), 10 other items pass, among them 4
+       chains; top 14 of 14 pass, 9 chains. The step used to stop after the tile's failure and
+       now runs both levels.

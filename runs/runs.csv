@@ -27,19 +27,23 @@ signoff-run-1,a98835f,gtr_tile,8_final,22.0,0.0,6.5,0,0,15949,2360,clean make si
 signoff-run-1,a98835f,gtr_tile,vt,16.7,0.0,6.5,0,0,15949,2360,Vt recovery: RVT 6.0% to 33.0%; SIGNOFF PASS of gtr_tile_vt
 signoff-run-1,a98835f,gtr_top,7_2_route,,,,0,0,28114,,detailed route 47 min at 8 threads; 0 router violations
 signoff-run-1,a98835f,gtr_top,8_final,11.8,0.0,-0.9,0,0,28114,,extracted; flow reading with the SPEF read before the SDC
-signoff-run-1,a98835f,gtr_top,eco,15.7,0.0,0.6,0,0,28197,,first timing round as at a98835f; sign-off +15.7 ps and +0.6 ps; failed port_buffers, slew and port_skew
-signoff-run-1,6819876,gtr_top,eco,15.5,0.0,-4.3,0,0,,,first timing round with output buffers, clock-gate moves and slew repair; hold -4.3 ps at SS on drops registers
+signoff-run-1,a98835f,gtr_top,eco,15.7,0.0,0.6,0,0,28197,,"first timing round as at a98835f; sign-off +15.7 ps and +0.6 ps; failed port_buffers, slew and port_skew"
+signoff-run-1,6819876,gtr_top,eco,15.5,0.0,-4.3,0,0,,,"first timing round with output buffers, clock-gate moves and slew repair; hold -4.3 ps at SS on drops registers"
 signoff-run-1,9fa7184,gtr_top,eco2,15.7,0.0,5.2,0,0,28594,,second timing round: 132 hold buffers; sign-off +15.7 ps and +5.2 ps; port_skew fails on one register
 signoff-run-1,9fa7184,gtr_top,vt,7.1,0.0,5.1,0,0,28594,,Vt recovery on the recovered tile: RVT 20.6% to 33.0%
 release-1,f41fe11,gtr_tile,8_final,22.0,0.0,6.5,0,0,15949,2360,clean make signoff from a fresh clone; sign-off setup +22.0 ps and hold +6.5 ps; SIGNOFF PASS with --release
 release-1,f41fe11,gtr_tile,vt,16.7,0.0,6.5,0,0,15949,2360,Vt recovery: RVT 6.0% to 33.0%; SIGNOFF PASS of gtr_tile_vt with --release
 release-1,f41fe11,gtr_top,7_2_route,,,,0,0,,,detailed route 53 min at 8 threads; 0 router violations
 release-1,f41fe11,gtr_top,8_final,11.8,0.0,-0.9,0,0,,,base final before the timing rounds (flow's report)
-release-1,f41fe11,gtr_top,eco,16.4,0.0,1.7,0,0,,,first timing round: 274 output buffers, 6 clock gates moved up, clkbuf_leaf_12_clk removed; 566 cells, 1101 nets
-release-1,f41fe11,gtr_top,eco2,16.7,0.0,5.6,0,0,28712,4229,second timing round: hold on extracted parasitics, 86 cells; SIGNOFF PASS with --release
+release-1,f41fe11,gtr_top,eco,16.4,0.0,1.7,0,0,,,"first timing round: 274 output buffers, 6 clock gates moved up, clkbuf_leaf_12_clk removed; 566 cells, 1101 nets"
+release-1,f41fe11,gtr_top,eco2,16.7,0.0,5.6,0,0,28712,4229,"second timing round: hold on extracted parasitics, 86 cells; SIGNOFF PASS with --release"
 release-1,f41fe11,gtr_top,vt,8.0,0.0,5.5,0,0,28712,4229,Vt recovery on the recovered tile: RVT 21.0% to 33.0%; SIGNOFF PASS of gtr_top_vt with --release
 signoff-run-2,5be5672,gtr_tile,8_final,22.0,0.0,6.5,0,0,15949,2360,one make signoff from a fresh clone with SIGNOFF_FLAGS=--record; final netlist identical to release-1; SIGNOFF PASS from the call's own step
 signoff-run-2,5be5672,gtr_tile,vt,16.7,0.0,6.5,0,0,15949,2360,Vt recovery: RVT 6.0% to 33.0%; SIGNOFF PASS of gtr_tile_vt from the call's own step
 signoff-run-2,5be5672,gtr_top,8_final,11.8,0.0,-0.9,0,0,,,base final before the timing rounds (flow's report)
 signoff-run-2,5be5672,gtr_top,eco2,16.7,0.0,5.6,0,0,28712,4229,after both timing rounds; netlist identical to release-1; SIGNOFF PASS from the call's own step
 signoff-run-2,5be5672,gtr_top,vt,8.0,0.0,5.5,0,0,28712,4229,Vt recovery: RVT 21.0% to 33.0%; SIGNOFF PASS of gtr_top_vt from the call's own step; 0 runs failed in 12200 s
+eco1-tile-1,8ccea67,gtr_tile,eco1,10.1,0.0,10.3,0,0,17034,2489,functional ECO on the recovered tile built by its scripts by hand; 1090 cells added; 72 Vt swaps; every net routed again (8502); SIGNOFF PASS of gtr_tile_eco1 with --record (a9295ae) and with --release (f49afa6)
+eco1-route-inc,uncommitted,gtr_tile,eco1_route,,,,,651,,,route of the changed nets alone in three rounds (1318 then 1319 then 1551 nets without wires); 651 router violations left; not kept (runs/eco1-tile.rst)
+eco1-clean,a9295ae,gtr_tile,eco1,10.1,0.0,10.3,0,0,17034,2489,make top-eco1 tile-eco1 from a folder without the ECO; tile and top databases byte for byte those of eco1-tile-1
+eco1-top-1,f49afa6,gtr_top,eco1,8.0,0.0,5.5,0,0,28712,4229,recovered top with the ECO tile's views and GDS; SIGNOFF PASS of gtr_top_eco1 with --release (31 checks); frozen: 0 cells and 0 nets changed

@@ -34,17 +34,18 @@ rebuilds them; the RTL, model and bench change is `eco/eco1.patch`, which `make 
 to a copy in `build/eco1/src`, and the ECO's own flow is `flow/eco1.mk` with
 `flow/scripts/eco_function.tcl` and its patch logic `eco/gtr_tile_eco1_patch.sv`.
 
-Status at the last landing: the specification, the model, the RTL and the bench of release 1.1
-are done, and sign-off's function checks pass on the patched RTL at both levels. The ECO tile of
-commit 8ccea67 gives SIGNOFF PASS in `gtr_tile_eco1`, 28 checks, with `--record` (equiv proves
-all 2,538 registers against the resynthesized patched RTL; frozen: no existing cell moved or
-removed, 72 changed to another Vt in place), with setup +10.1 ps and hold +10.3 ps
-(`runs/eco1-tile.rst`). Still open: the ECO routes every net of the tile again
-rather than the changed nets alone; the tile's utilization is 69.3% against the 60 to 68% target;
-the top has not been signed off with this tile (its one run read an earlier ECO database, and
-frozen refuses the unchanged top as its own start); the ECO database was built by its scripts by
-hand, not yet by `make` from a clean folder; and no release run was made. Release 1.1 is not
-released. Release 1.0 (below) stands as it was.
+Status: release run release-1.1 (`runs/release-1.1.rst`), a clean `make signoff` of all six
+configurations with `--release` from a fresh clone of f49afa6, was started and is not yet
+recorded here; until it is, release 1.1 is not released. On the same databases (built by `make`
+from a clean folder byte for byte as by the ECO's scripts), both ECO configurations give SIGNOFF
+PASS with `--release`: `gtr_tile_eco1` 29 checks (equiv proves all 2,538 registers against the
+resynthesized patched RTL; frozen: no existing cell moved or removed, 72 changed to another Vt
+in place) and `gtr_top_eco1` 31 checks (frozen: nothing of the top changed), with the own checks
+on the ECO pair passing except the tile's utilization (`runs/eco1-tile.rst`). Two misses stand
+in `signoff/pending`: the ECO routes every net of the tile again rather than the changed nets
+alone (an incremental route of the changed nets left 651 router violations in three rounds),
+and the tile's utilization is 69.3% against the 60 to 68% target. Release 1.0 (below) stands as
+it was.
 
 | release 1.1 target | specification | measured | commit, run |
 |---|---|---|---|
@@ -52,13 +53,17 @@ released. Release 1.0 (below) stands as it was.
 | bench against the model | every run passes | 12 of 12 runs BENCH PASS with the false-lock cases (`false_lock`, `false_lock_edges`, `false_lock_coast`, `false_lock_band`, `false_lock_states`, `false_lock_fast`, `false_lock_slow`, `false_lock_reset`); the first RTL version failed six of them (`doc/verification.rst`) | 1c1a17f, `runs/eco1-function.rst` |
 | coverage, patched RTL | 90% of lines and branches | 100% and 100% (tile and top configurations) | 1c1a17f, `runs/eco1-function.rst` |
 | mutants, patched RTL | 26 of 30, 14 of 20 control | tile: 30 of 30, 18 of 20, every mutant of the changed modules caught or proved equivalent (1c1a17f); top: 30 of 30, 19 of 20, survivor 100 being release 1.0's top 99 in the unchanged filter (374901d) | `runs/eco1-function.rst` |
-| sign-off, ECO tile | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks, with `--record` (on the database of 8ccea67's scripts, built by hand); `--release` not run yet | 8ccea67, `runs/eco1-tile.rst` |
-| sign-off, ECO top | SIGNOFF PASS with `--release` | not run on the present ECO tile; on the earlier one 28 passed, with frozen, levels and record failing | f1d66a4, `runs/eco1-tile.rst` |
+| sign-off, ECO tile | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 29 checks (record compared); 28 with `--record` at a9295ae | f49afa6, eco1-tile-1 and eco1-clean (`runs/eco1-tile.rst`) |
+| sign-off, ECO top | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 31 checks (frozen from the recovered top's DEF, levels, record compared) | f49afa6, eco1-top-1 (`runs/eco1-tile.rst`) |
 | ECO tile timing | setup and hold met at SS and FF | setup +10.1 ps (SS), +326.4 ps (FF); hold +34.2 ps (SS), +10.3 ps (FF) (sign-off) | 8ccea67 |
-| ECO frozen figures | existing cells not moved; only changed nets rerouted | 1,090 cells added (80 registers), 0 moved or removed, 72 Vt swaps in place; 8,502 nets rerouted, a miss | 8ccea67 |
+| ECO frozen figures | existing cells not moved; only changed nets rerouted | tile: 1,090 cells added (80 registers), 0 moved or removed, 72 Vt swaps in place; 8,502 nets rerouted where 1,318 changed, a miss (`signoff/pending`); top: 0 of each | 8ccea67, eco1-tile-1; f49afa6, eco1-top-1 |
 | leakage at TT, ECO tile | reported | 0.0137 to 0.0143 mW | 8ccea67 |
 | Vt mix after the ECO | SLVT at most 35%, RVT at least 32% | tile SLVT 0.8%, RVT 36.8% (own check, 17,034 cells); top 1.4%, 33.0% (own check) | 8ccea67 |
 | tile utilization after the ECO | placed 60 to 68% | 69.3%, missed (`signoff/pending`) | 8ccea67 |
+| flat timing, ECO pair | WNS >= 0, both modes, SS and FF | func setup +8.0 ps at SS, hold +5.5 ps at FF; shift met | f49afa6, eco1-clean |
+| clock levels, ECO pair | each tile copy within 47 ps of the top's mean | +18.3 to +23.9 ps at SS, -5.3 to -1.6 ps at FF | f49afa6, eco1-clean |
+| IR sum, ECO pair | 2.5% | 1.43% (VSS), 1.34% (VDD) | f49afa6, eco1-clean |
+| scan, ECO pair | full scan through every chain | tile: 4 chains of 615 to 679 flops, 2,538 scan flops, loaded, captured and unloaded; top: see the release run | f49afa6, eco1-clean |
 
 ## Targets and results
 
@@ -136,22 +141,26 @@ only its SIGNOFF PASS counts as signed off.
     make eco1-src            # release 1.1: the patched copy of RTL, model and bench in build/eco1/src
     make eco1-study          # release 1.1: the patched lock study, with release 1.0's model beside it
     make eco1-synth          # release 1.1: synthesis of the patched tile (sign-off's files.synth)
-    make tile-eco1 top-eco1  # release 1.1: the ECO tile and the top with it (not yet closed)
+    make tile-eco1 top-eco1  # release 1.1: the ECO tile and the top with it
 
-`make signoff` builds the tile, the top with its two timing rounds, both Vt recoveries, runs the
-four sign-off configurations (`gtr_tile`, `gtr_top`, `gtr_tile_vt`, `gtr_top_vt`) in `func` and
-`shift` at SS, TT and FF, then the own checks (four-state run, floorplan and scan targets, scan
-shift through every chain at both levels, flat timing and clock levels on the base and the
-recovered pair, Vt mix, IR sum) and the hand-off views. Each step writes its status to
+`make signoff` builds the tile, the top with its two timing rounds, both Vt recoveries and
+release 1.1's ECO tile and top, runs the six sign-off configurations (`gtr_tile`, `gtr_top`,
+`gtr_tile_vt`, `gtr_top_vt`, `gtr_tile_eco1`, `gtr_top_eco1`) in `func` and `shift` at SS, TT
+and FF, then the own checks (four-state run, floorplan and scan targets, scan shift through every
+chain at both levels, flat timing and clock levels, Vt mix and IR sum, on the base, the recovered
+and the ECO pair) and the hand-off views of release 1.0 (`build/handoff`) and release 1.1
+(`build/handoff_eco1`). The ECO tile's floorplan step fails on its utilization (69.3%), a listed
+miss, so the call ends with one failed step. Each step writes its status to
 `build/signoff/status`, and the target fails at the end if any step failed. In sign-off run
 signoff-run-2 the call took 3 hours 23 minutes (12,200 s) at 8 routing threads, with nothing else
 running; the top's detailed route (41 minutes), its two timing rounds (34 and 29 minutes), the
 scan shift simulations of both levels (60 minutes) and the top's two sign-off runs (28 and 24 minutes,
 one after the other) are the longest steps.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release is judged afterwards, in runs of
-their own, with `signoff run signoff/NAME.toml --release` for each of the four configurations:
-signoff refuses `--release` together with `--record` (SIGNOFF ERROR), since a release compares its
-figures with the record.
+their own, with `signoff run signoff/NAME.toml --release` for each configuration, or by
+`make signoff SIGNOFF_FLAGS=--release` once the record holds every configuration: signoff refuses
+`--release` together with `--record` (SIGNOFF ERROR), since a release compares its figures with
+the record.
 
 `make ci` runs the landing checks side by side: the model's lock study, the generated files, the
 function checks of both levels, the four-state run, the formal proofs, the tile flow through
@@ -181,6 +190,6 @@ reason.
   19 of 20) and left top 99, which `make formal` proves; `doc/verification.rst` has the detail.
 - In release 1.0 a track in the Mueller and Muller false lock at 0.5 UI keeps a weight of about
   149 with the default threshold (8192). Release 1.1's false-lock indicator removes it; it is
-  specified, modelled, written and verified against the model, but its ECO is not yet signed off
-  (above). The indicator's own limits (averaging shifts outside 1 to 6, tracks whose average
+  specified, modelled, written, verified against the model, and its ECO pair gives SIGNOFF PASS
+  with `--release` (above); release 1.1 waits for its release run. The indicator's own limits (averaging shifts outside 1 to 6, tracks whose average
   stays in the band, a later recovery after some quiet dropouts) are in the specification.
