@@ -287,6 +287,10 @@ own-vt``, and ``checks/ir_sum.py`` on the two sign-off reports):
      - PASS: VDD 0.26% + 1.07% = 1.34%, VSS 0.25% + 1.18% = 1.43%, within 2.5%
    * - Vt mix
      - PASS: tile SLVT 0.8%, RVT 36.8% (17,034 cells); top SLVT 1.4%, RVT 33.0%
+   * - scan shift through every chain
+     - PASS: tile 4 chains of 615 to 679 flops (2,538 scan flops); top 9 chains of 79 to 3,413
+       flops (25,641 scan flops: release 1.0's 25,001 and the 640 new ones of the eight tiles),
+       each loaded, captured and unloaded at scan_out
    * - floorplan and scan targets
      - tile FAIL on utilization alone (69.3%, 60 to 68%), 10 other items pass, among them 4
        chains; top 14 of 14 pass, 9 chains. The step used to stop after the tile's failure and

@@ -63,7 +63,7 @@ it was.
 | flat timing, ECO pair | WNS >= 0, both modes, SS and FF | func setup +8.0 ps at SS, hold +5.5 ps at FF; shift met | f49afa6, eco1-clean |
 | clock levels, ECO pair | each tile copy within 47 ps of the top's mean | +18.3 to +23.9 ps at SS, -5.3 to -1.6 ps at FF | f49afa6, eco1-clean |
 | IR sum, ECO pair | 2.5% | 1.43% (VSS), 1.34% (VDD) | f49afa6, eco1-clean |
-| scan, ECO pair | full scan through every chain | tile: 4 chains of 615 to 679 flops, 2,538 scan flops, loaded, captured and unloaded; top: see the release run | f49afa6, eco1-clean |
+| scan, ECO pair | full scan through every chain | tile: 4 chains of 615 to 679 flops, 2,538 scan flops; top: 9 chains of 79 to 3,413 flops, 25,641 scan flops (release 1.0's 25,001 and the eight tiles' 640 new ones); each loaded, captured and unloaded at scan_out | f49afa6, eco1-clean |
 
 ## Targets and results
 
