@@ -347,13 +347,15 @@ Releases
      - f41fe11
      - first release: both levels, base and Vt-recovered, signed off in release run release-1
    * - 1.1
-     - not yet released
+     - f49afa6
      - functional ECO of the tile: the false-lock indicator of the specification's section of
        that name, which gives a track at the Mueller and Muller false lock zero weight and moves
        its phase by half a UI. No port, pin, register of the register map or outline changes;
        the tile's new cells stand in free sites of the recovered tile and the top's own cells and
        wires are those of release 1.0's recovered top. The hand-off views are built from the ECO
        databases (``build/handoff_eco1``); release 1.0's stay buildable (``build/handoff``).
+       Signed off in release run release-1.1 with all six configurations; the ECO is described
+       in ``doc/eco.rst``.
 
 Between 1.0 and 1.1 the register SLICE_LEVEL also sets the indicator's band floor and THRESHOLD
 its top, and WEIGHT_ZERO shows a track with the indicator set as zero weight (interface

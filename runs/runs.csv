@@ -47,3 +47,5 @@ eco1-tile-1,8ccea67,gtr_tile,eco1,10.1,0.0,10.3,0,0,17034,2489,functional ECO on
 eco1-route-inc,uncommitted,gtr_tile,eco1_route,,,,,651,,,route of the changed nets alone in three rounds (1318 then 1319 then 1551 nets without wires); 651 router violations left; not kept (runs/eco1-tile.rst)
 eco1-clean,a9295ae,gtr_tile,eco1,10.1,0.0,10.3,0,0,17034,2489,make top-eco1 tile-eco1 from a folder without the ECO; tile and top databases byte for byte those of eco1-tile-1
 eco1-top-1,f49afa6,gtr_top,eco1,8.0,0.0,5.5,0,0,28712,4229,recovered top with the ECO tile's views and GDS; SIGNOFF PASS of gtr_top_eco1 with --release (31 checks); frozen: 0 cells and 0 nets changed
+release-1.1,f49afa6,gtr_tile,eco1,10.1,0.0,10.3,0,0,17034,2489,clean make signoff from a fresh clone with SIGNOFF_FLAGS=--release; all six configurations SIGNOFF PASS; ECO tile 29 checks; netlist and DEF identical to eco1-clean
+release-1.1,f49afa6,gtr_top,eco1,8.0,0.0,5.5,0,0,28712,4229,ECO top SIGNOFF PASS with --release (31 checks); frozen 0 cells and 0 nets; 1 own step failed (ECO tile utilization 69.3%)

@@ -24,7 +24,7 @@ release-1's databases all four configurations also give SIGNOFF PASS with `--rel
 29 and 31 checks, the record compared). The design is signed off, with the estimates and open
 items listed below.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 adds the specification's false-lock indicator to the tile as a functional ECO on the
 released, Vt-recovered tile: a track whose Mueller and Muller detector sits at the false lock at
@@ -34,18 +34,18 @@ rebuilds them; the RTL, model and bench change is `eco/eco1.patch`, which `make 
 to a copy in `build/eco1/src`, and the ECO's own flow is `flow/eco1.mk` with
 `flow/scripts/eco_function.tcl` and its patch logic `eco/gtr_tile_eco1_patch.sv`.
 
-Status: release run release-1.1 (`runs/release-1.1.rst`), a clean `make signoff` of all six
-configurations with `--release` from a fresh clone of f49afa6, was started and is not yet
-recorded here; until it is, release 1.1 is not released. On the same databases (built by `make`
-from a clean folder byte for byte as by the ECO's scripts), both ECO configurations give SIGNOFF
-PASS with `--release`: `gtr_tile_eco1` 29 checks (equiv proves all 2,538 registers against the
-resynthesized patched RTL; frozen: no existing cell moved or removed, 72 changed to another Vt
-in place) and `gtr_top_eco1` 31 checks (frozen: nothing of the top changed), with the own checks
-on the ECO pair passing except the tile's utilization (`runs/eco1-tile.rst`). Two misses stand
-in `signoff/pending`: the ECO routes every net of the tile again rather than the changed nets
-alone (an incremental route of the changed nets left 651 router violations in three rounds),
-and the tile's utilization is 69.3% against the 60 to 68% target. Release 1.0 (below) stands as
-it was.
+Release 1.1 is commit f49afa6. One `make signoff` from a fresh clone with an empty `build/`
+(release run release-1.1, `runs/release-1.1.rst`) built release 1.0's two levels, the top's two
+timing rounds, both Vt recoveries, release 1.1's ECO tile and top and the hand-off views of both
+releases, and its six sign-off steps, each with `--release` against the committed record, gave
+SIGNOFF PASS: `gtr_tile` (28 checks), `gtr_top` (30), `gtr_tile_vt` (29), `gtr_top_vt` (31),
+`gtr_tile_eco1` (29; equiv proves all 2,538 registers against the resynthesized patched RTL;
+frozen: no existing cell moved or removed, 72 changed to another Vt in place) and `gtr_top_eco1`
+(31; frozen: nothing of the top changed). Every own check passed but one: the ECO tile's
+utilization, 69.3% against the 60 to 68% target. Two misses stand in `signoff/pending`: that
+utilization, and that the ECO routes every net of the tile again rather than the changed nets
+alone (an incremental route of the changed nets left 651 router violations in three rounds).
+Release 1.0 (below) stands as it was, and `make` still builds and signs it off.
 
 | release 1.1 target | specification | measured | commit, run |
 |---|---|---|---|
@@ -53,17 +53,17 @@ it was.
 | bench against the model | every run passes | 12 of 12 runs BENCH PASS with the false-lock cases (`false_lock`, `false_lock_edges`, `false_lock_coast`, `false_lock_band`, `false_lock_states`, `false_lock_fast`, `false_lock_slow`, `false_lock_reset`); the first RTL version failed six of them (`doc/verification.rst`) | 1c1a17f, `runs/eco1-function.rst` |
 | coverage, patched RTL | 90% of lines and branches | 100% and 100% (tile and top configurations) | 1c1a17f, `runs/eco1-function.rst` |
 | mutants, patched RTL | 26 of 30, 14 of 20 control | tile: 30 of 30, 18 of 20, every mutant of the changed modules caught or proved equivalent (1c1a17f); top: 30 of 30, 19 of 20, survivor 100 being release 1.0's top 99 in the unchanged filter (374901d) | `runs/eco1-function.rst` |
-| sign-off, ECO tile | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 29 checks (record compared); 28 with `--record` at a9295ae | f49afa6, eco1-tile-1 and eco1-clean (`runs/eco1-tile.rst`) |
-| sign-off, ECO top | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 31 checks (frozen from the recovered top's DEF, levels, record compared) | f49afa6, eco1-top-1 (`runs/eco1-tile.rst`) |
+| sign-off, ECO tile | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 29 checks (record compared) | f49afa6, release-1.1 |
+| sign-off, ECO top | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 31 checks (frozen from the recovered top's DEF, levels, record compared) | f49afa6, release-1.1 |
 | ECO tile timing | setup and hold met at SS and FF | setup +10.1 ps (SS), +326.4 ps (FF); hold +34.2 ps (SS), +10.3 ps (FF) (sign-off) | 8ccea67 |
 | ECO frozen figures | existing cells not moved; only changed nets rerouted | tile: 1,090 cells added (80 registers), 0 moved or removed, 72 Vt swaps in place; 8,502 nets rerouted where 1,318 changed, a miss (`signoff/pending`); top: 0 of each | 8ccea67, eco1-tile-1; f49afa6, eco1-top-1 |
 | leakage at TT, ECO tile | reported | 0.0137 to 0.0143 mW | 8ccea67 |
 | Vt mix after the ECO | SLVT at most 35%, RVT at least 32% | tile SLVT 0.8%, RVT 36.8% (own check, 17,034 cells); top 1.4%, 33.0% (own check) | 8ccea67 |
 | tile utilization after the ECO | placed 60 to 68% | 69.3%, missed (`signoff/pending`) | 8ccea67 |
-| flat timing, ECO pair | WNS >= 0, both modes, SS and FF | func setup +8.0 ps at SS, hold +5.5 ps at FF; shift met | f49afa6, eco1-clean |
-| clock levels, ECO pair | each tile copy within 47 ps of the top's mean | +18.3 to +23.9 ps at SS, -5.3 to -1.6 ps at FF | f49afa6, eco1-clean |
-| IR sum, ECO pair | 2.5% | 1.43% (VSS), 1.34% (VDD) | f49afa6, eco1-clean |
-| scan, ECO pair | full scan through every chain | tile: 4 chains of 615 to 679 flops, 2,538 scan flops; top: 9 chains of 79 to 3,413 flops, 25,641 scan flops (release 1.0's 25,001 and the eight tiles' 640 new ones); each loaded, captured and unloaded at scan_out | f49afa6, eco1-clean |
+| flat timing, ECO pair | WNS >= 0, both modes, SS and FF | func setup +8.0 ps at SS, hold +5.5 ps at FF; shift met | f49afa6, release-1.1 |
+| clock levels, ECO pair | each tile copy within 47 ps of the top's mean | +18.3 to +23.9 ps at SS, -5.3 to -1.6 ps at FF | f49afa6, release-1.1 |
+| IR sum, ECO pair | 2.5% | 1.43% (VSS), 1.34% (VDD) | f49afa6, release-1.1 |
+| scan, ECO pair | full scan through every chain | tile: 4 chains of 615 to 679 flops, 2,538 scan flops; top: 9 chains of 79 to 3,413 flops, 25,641 scan flops (release 1.0's 25,001 and the eight tiles' 640 new ones); each loaded, captured and unloaded at scan_out | f49afa6, release-1.1 |
 
 ## Targets and results
 
@@ -191,5 +191,5 @@ reason.
 - In release 1.0 a track in the Mueller and Muller false lock at 0.5 UI keeps a weight of about
   149 with the default threshold (8192). Release 1.1's false-lock indicator removes it; it is
   specified, modelled, written, verified against the model, and its ECO pair gives SIGNOFF PASS
-  with `--release` (above); release 1.1 waits for its release run. The indicator's own limits (averaging shifts outside 1 to 6, tracks whose average
+  with `--release` in release run release-1.1 (above). The indicator's own limits (averaging shifts outside 1 to 6, tracks whose average
   stays in the band, a later recovery after some quiet dropouts) are in the specification.
