@@ -9,11 +9,11 @@ to an empty folder)::
       SIGNOFF_FLAGS=--release
 
 ``runs/signoff.csv`` at f49afa6 already held the record of all six configurations: release 1.0's
-four from sign-off run signoff-run-2, ``gtr_tile_eco1`` from a9295ae and ``gtr_top_eco1`` from
-f49afa6's own run with ``--record``, each made on databases that this call builds again. So each
+four from sign-off run signoff-run-2, ``gtr_tile_eco1`` from a9295ae and ``gtr_top_eco1`` from the
+run with ``--record`` whose row f49afa6 commits, each made on databases that this call builds again. So each
 of the call's six sign-off steps is a release run (``signoff run signoff/NAME.toml --release``),
-which compares its figures with that record. Nothing was run by hand, and nothing of this call was
-run again. The call ended at 05:34 with::
+which compares its figures with that record. No stage or sign-off step was run by hand or run again; ``make vt-report`` was run in the same
+clone after the call, for the leakage below. The call ended at 05:34 with::
 
     own_floorplan_eco1: exit 2
     ...
