@@ -19,7 +19,6 @@ bench:
 	$(SIGNOFF) run signoff/gtr_top.toml --only lock,design,bench --out build/signoff/bench_top
 
 -include flow/flow.mk
--include flow/eco1.mk
 -include flow/handoff.mk
 -include checks/checks.mk
 -include flow/report.mk
@@ -34,8 +33,8 @@ bench:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff_configs = gtr_tile gtr_top gtr_tile_vt gtr_top_vt gtr_tile_eco1 gtr_top_eco1
-own_checks = fourstate floorplan scan flat flat_vt vt ir ir_vt floorplan_eco1 scan_eco1 flat_eco1 ir_eco1
+signoff_configs = gtr_tile gtr_top gtr_tile_vt gtr_top_vt
+own_checks = fourstate floorplan scan flat flat_vt vt ir ir_vt
 status_dir = build/signoff/status
 
 views: build/gtr_tile/6_final.gds tile-views $(closed_gtr_top)/6_final.gds
@@ -52,8 +51,6 @@ signoff-gtr_tile: build/gtr_tile/6_final.gds
 signoff-gtr_top: $(closed_gtr_top)/6_final.gds | build/gtr_top/vt/6_final.gds signoff-gtr_tile
 signoff-gtr_tile_vt: build/gtr_tile/vt/6_final.gds | signoff-gtr_tile
 signoff-gtr_top_vt: build/gtr_top/vt/6_final.gds | signoff-gtr_top signoff-gtr_tile_vt
-signoff-gtr_tile_eco1: build/gtr_tile/eco1/6_final.gds build/eco1/src/build/gtr_tile/1_synth.v | signoff-gtr_tile_vt
-signoff-gtr_top_eco1: build/gtr_top/eco1/6_final.gds | signoff-gtr_top_vt signoff-gtr_tile_eco1
 signoff-%:
 	$(call signoff_step,$*,$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*)
 
@@ -80,11 +77,9 @@ own-flat_vt: own-views-vt
 	$(call signoff_step,own_flat_vt,$(MAKE) --no-print-directory check-flat CHECK_STAGE=final CHECK_RECOVERY=1 && \
 	  $(MAKE) --no-print-directory check-clocks CHECK_STAGE=final CHECK_RECOVERY=1)
 
-own-vt: build/gtr_tile/vt/6_final.odb build/gtr_top/vt/6_final.odb build/gtr_tile/eco1/6_final.odb \
-  build/gtr_top/eco1/6_final.odb
+own-vt: build/gtr_tile/vt/6_final.odb build/gtr_top/vt/6_final.odb
 	$(call signoff_step,own_vt,$(MAKE) --no-print-directory check-vt CHECK_STAGE=final && \
-	  $(MAKE) --no-print-directory check-vt CHECK_STAGE=final CHECK_RECOVERY=1 && \
-	  $(MAKE) --no-print-directory check-vt CHECK_STAGE=final CHECK_RECOVERY=eco1)
+	  $(MAKE) --no-print-directory check-vt CHECK_STAGE=final CHECK_RECOVERY=1)
 
 own-ir: signoff-gtr_tile signoff-gtr_top
 	$(call signoff_step,own_ir,$(PYTHON) checks/ir_sum.py --tile build/signoff/gtr_tile/report.json \
@@ -94,34 +89,9 @@ own-ir_vt: signoff-gtr_tile_vt signoff-gtr_top_vt
 	$(call signoff_step,own_ir_vt,$(PYTHON) checks/ir_sum.py --tile build/signoff/gtr_tile_vt/report.json \
 	  --top build/signoff/gtr_top_vt/report.json)
 
-# Release 1.1's pair: the ECO tile under the recovered top
-own-views-eco1: build/gtr_tile/eco1/6_final.odb build/gtr_top/eco1/6_final.odb
-	@$(MAKE) --no-print-directory check-views CHECK_STAGE=final CHECK_RECOVERY=eco1
-
-own-floorplan_eco1: build/gtr_tile/eco1/6_final.odb build/gtr_top/eco1/6_final.odb
-	$(call signoff_step,own_floorplan_eco1,tile=0; top=0; $(MAKE) --no-print-directory flow-check-database \
-	  CHECK_DESIGN=gtr_tile CHECK_DATABASE=build/gtr_tile/eco1/6_final.odb || tile=$$?; \
-	  $(MAKE) --no-print-directory flow-check-database CHECK_DESIGN=gtr_top CHECK_DATABASE=build/gtr_top/eco1/6_final.odb \
-	  || top=$$?; exit $$((tile | top)))
-
-own-scan_eco1: own-views-eco1
-	$(call signoff_step,own_scan_eco1,$(MAKE) --no-print-directory check-scan CHECK_STAGE=final CHECK_RECOVERY=eco1)
-
-own-flat_eco1: own-views-eco1
-	$(call signoff_step,own_flat_eco1,$(MAKE) --no-print-directory check-flat CHECK_STAGE=final CHECK_RECOVERY=eco1 && \
-	  $(MAKE) --no-print-directory check-clocks CHECK_STAGE=final CHECK_RECOVERY=eco1)
-
-own-ir_eco1: signoff-gtr_tile_eco1 signoff-gtr_top_eco1
-	$(call signoff_step,own_ir_eco1,$(PYTHON) checks/ir_sum.py --tile build/signoff/gtr_tile_eco1/report.json \
-	  --top build/signoff/gtr_top_eco1/report.json)
-
-# The hand-off views of both recovered levels and of release 1.1's levels, once their databases
-# are built
-own-handoff: build/gtr_tile/vt/6_final.gds build/gtr_top/vt/6_final.gds build/gtr_tile/eco1/6_final.gds \
-  build/gtr_top/eco1/6_final.gds
-	$(call signoff_step,own_handoff,$(MAKE) --no-print-directory handoff && \
-	  $(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_eco1 \
-	  HANDOFF_TILE_SOURCE=build/gtr_tile/eco1 HANDOFF_TOP_SOURCE=build/gtr_top/eco1)
+# The hand-off views of both recovered levels, once their databases are built
+own-handoff: build/gtr_tile/vt/6_final.gds build/gtr_top/vt/6_final.gds
+	$(call signoff_step,own_handoff,$(MAKE) --no-print-directory handoff)
 
 signoff: $(foreach config,$(signoff_configs),signoff-$(config)) $(foreach check,$(own_checks),own-$(check)) own-handoff
 	@failed=0; for name in $(signoff_configs) $(foreach check,$(own_checks),own_$(check)) own_handoff; do \

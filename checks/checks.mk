@@ -4,11 +4,10 @@
 
 CHECK_STAGE ?= $(if $(and $(wildcard $(closed_gtr_tile)/6_final.odb),$(wildcard $(closed_gtr_top)/6_final.odb)),final,place)
 CHECK_THREADS ?= 4
-# CHECK_RECOVERY=1 points the final checks at the Vt-recovered databases of both levels, and
-# CHECK_RECOVERY=eco1 at release 1.1's, whose tile holds the functional ECO.
+# CHECK_RECOVERY=1 points the final checks at the Vt-recovered databases of both levels.
 CHECK_RECOVERY ?= 0
-check_suffix = $(if $(filter 1,$(CHECK_RECOVERY)),_vt,$(if $(filter eco1,$(CHECK_RECOVERY)),_eco1))
-check_folder = $(if $(filter 1,$(CHECK_RECOVERY)),vt,$(CHECK_RECOVERY))
+check_suffix = $(if $(filter 1,$(CHECK_RECOVERY)),_vt)
+check_folder = vt
 check_database = $(if $(filter final,$(CHECK_STAGE)),$(if $(check_suffix),build/$(1)/$(check_folder),$(closed_$(1)))/6_final,build/$(1)/5_2_place).odb
 check_views = build/checks/views/$(CHECK_STAGE)$(check_suffix)
 

@@ -57,15 +57,15 @@
     "instance": "dut.gen_tile[0].u_tile",
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
-      "+test=erasures",
-      "+test=dropout,weights",
-      "+test=defect",
-      "+test=saturation",
-      "+test=slips",
-      "+test=rounding,track_errors",
+      "+test=gaps,false_lock_band",
+      "+test=erasures,false_lock_edges",
+      "+test=dropout,weights,false_lock",
+      "+test=defect,false_lock_coast",
+      "+test=saturation,false_lock_fast,false_lock_loop",
+      "+test=slips,false_lock_slow",
+      "+test=rounding,track_errors,false_lock_states",
       "+test=backpressure",
-      "+test=latency",
+      "+test=latency,false_lock_reset",
       "+test=resets",
       "+test=registers"
     ]

@@ -11,8 +11,8 @@ GTR_TOP_JSON ?= designs/gtr_top.json
 
 flow_time = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 # LEF and GDS of the cells, and of the hardened blocks at the top; $(2) is vt for the recovered
-# top, which holds the recovered tile, or eco1 for release 1.1's top, which holds the ECO tile
-flow_tile_dir = build/gtr_tile$(if $(filter vt eco1,$(1)),/$(1))
+# top, which holds the recovered tile
+flow_tile_dir = build/gtr_tile$(if $(filter vt,$(1)),/$(1))
 flow_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(if $(filter gtr_top,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(call flow_tile_dir,$(2))/views/gtr_tile.lef)
@@ -285,11 +285,6 @@ tile-check-final: $(closed_gtr_tile)/6_final.odb
 
 top-check-final: $(closed_gtr_top)/6_final.odb
 	$(call flow_check,gtr_top,$<)
-
-# The same targets on any database, for release 1.1's pair
-.PHONY: flow-check-database
-flow-check-database:
-	$(call flow_check,$(CHECK_DESIGN),$(CHECK_DATABASE))
 
 # The check must fail on a database with one pin moved to the wrong edge, and on one whose
 # outline is not the frozen one.

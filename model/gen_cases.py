@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench cases in tests/cases from the reference model."""
 
+import copy
 import os
 import sys
 
@@ -8,7 +9,6 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gtr_model as model  # noqa: E402
-from gtr_model import TRACE_FIELDS as FIELD  # noqa: E402
 from tape import Track  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -21,6 +21,10 @@ FILTER_DELAY = TAPS // 2 + 1
 
 TUNED_TRACK_LOOP = 0xF8
 TUNED_GLOBAL_LOOP = 0x82
+
+# The cases read the model's trace with the false-lock state S added at the end of every entry.
+FIELD = dict(model.TRACE_FIELDS)
+FIELD["S"] = len(FIELD)
 
 
 def word(value):
@@ -43,6 +47,11 @@ class Case:
         self.stim = model.Stimulus(cycles)
         self.rng = np.random.default_rng(seed)
         self.checks = []
+        # setting writes in pauses, as (cycle, address, data); reads of WEIGHT_ZERO at given cycles
+        self.pauses = []
+        self.watch = []
+        self.status_timeline = False
+        self.interrupt = None
 
     def tracks(self, samples, epsilon, phases=None, noise=8.0, amplitude=100.0):
         """Tracks whose first samples are interpolated within 0.2 UI of a symbol."""
@@ -80,9 +89,134 @@ class Case:
             raise AssertionError(f"{self.name}: {text}")
 
 
-def run(case, drain, **options):
+class StateTile(model.Tile):
+    def process(self, cycle, t, x, erasure, freq):
+        record = super().process(cycle, t, x, erasure, freq)
+        if self.trace is not None:
+            self.trace[-1] += (self.tracks[t].lock_state,)
+        return record
+
+
+class CaseTile(StateTile):
+    """The model's tile with the setting writes of the case's pauses and a record of its weight-zero status.
+
+    A pause stops the run in a gap of every stream, so the writes apply between two accepted samples.
+    A variant, used only to show that a case's words tell a fault, gives the residual that P1 takes
+    instead of the model's, or None to keep it.
+    """
+
+    schedule = ()
+    variant = None
+
+    def __init__(self, index, settings, taps=16, trace=None):
+        super().__init__(index, copy.copy(settings), taps, trace)
+        self.pending = sorted(self.schedule)
+        self.recorded = list(self.weight_zero)
+        self.status = []
+
+    def cycle(self, cycle, valid, data, freq, strobe):
+        while self.pending and self.pending[0][0] <= cycle:
+            _, address, value = self.pending.pop(0)
+            self.settings.write(address, value)
+            self.enable = [(self.settings.enable >> (4 * self.index + k)) & 1 for k in range(model.TRACKS)]
+        ipo = super().cycle(cycle, valid, data, freq, strobe)
+        if self.weight_zero != self.recorded:
+            self.recorded = list(self.weight_zero)
+            self.status.append((cycle + 1, self.recorded))
+        return ipo
+
+    def process(self, cycle, t, x, erasure, freq):
+        track = self.tracks[t]
+        state = track.state
+        record = super().process(cycle, t, x, erasure, freq)
+        entry = self.trace[-1]
+        if self.variant is not None:
+            residual = self.variant(self, t, entry, state)
+            if residual is not None:
+                track.residuals[2] = residual
+        return record
+
+
+def dropped(selected):
+    """A variant that drops the move from the samples that selected(tile, t, entry, state) picks."""
+    return lambda tile, t, entry, state: entry[FIELD["r"]] if selected(tile, t, entry, state) else None
+
+
+def reversed_move(tile, t, entry, state):
+    """A variant that moves every track the other way."""
+    residual = entry[FIELD["r"]]
+    moved = entry[FIELD["r_moved"]]
+    if moved == residual:
+        return None
+    if moved > residual:
+        return max(residual - model.MOVE_STEP, -model.BOUND)
+    return min(residual + model.MOVE_STEP, model.BOUND)
+
+
+def run(case, drain, variant=None, **options):
+    for _, address, _ in case.pauses:
+        if address not in (model.TRACK_ENABLE, model.SLICE_LEVEL, model.THRESHOLD):
+            raise AssertionError(f"{case.name}: a pause may only write tile settings")
+    attributes = {"schedule": tuple(case.pauses), "variant": staticmethod(variant) if variant else None}
+    tile_class = type("CaseTile", (CaseTile,), attributes)
     return model.simulate(case.settings, case.stim, drain, taps=TAPS, trace_tiles=set(range(model.TILES)),
-                          **options)
+                          tile_class=tile_class, **options)
+
+
+def status_timeline(result):
+    """WEIGHT_ZERO as (first cycle, value) at every change, from the tiles' status registers."""
+    changes = sorted((cycle, tile.index, bits) for tile in result.tiles for cycle, bits in tile.status)
+    value = 0
+    timeline = [(0, 0)]
+    for cycle, index, bits in changes:
+        for k in range(model.TRACKS):
+            value = value & ~(1 << (4 * index + k)) | (bits[k] << (4 * index + k))
+        if timeline[-1][0] == cycle:
+            timeline[-1] = (cycle, value)
+        else:
+            timeline.append((cycle, value))
+    return timeline
+
+
+def status_at(timeline, first, last):
+    """The values that WEIGHT_ZERO takes from cycle first to cycle last."""
+    values = []
+    for index, (cycle, value) in enumerate(timeline):
+        following = timeline[index + 1][0] if index + 1 < len(timeline) else None
+        if cycle <= last and (following is None or following > first):
+            values.append(value)
+    return values
+
+
+def quiet_status(timeline, first, last, mask, want, steady=0xFFFFFFFF):
+    """A cycle from first to last around which the bits of steady in WEIGHT_ZERO hold still, with the bits of
+    mask equal to want.
+
+    A read of the register can be taken some cycles either side of the cycle at which it is asked for, so
+    the value must hold from 24 cycles before to 80 after. The middle of the first such stretch is taken.
+    """
+    good = []
+    for cycle in range(first, last):
+        values = {value & steady for value in status_at(timeline, cycle - 24, cycle + 80)}
+        if len(values) == 1 and values.pop() & mask == want:
+            good.append(cycle)
+        elif good:
+            break
+    return good[len(good) // 2] if good else None
+
+
+def words_differ(case, drain, result, **options):
+    return run(case, drain, **options).words != result.words
+
+
+def changed_constant(name, value, case, drain, result):
+    """Whether the words change when one of the model's false-lock constants has another value."""
+    saved = getattr(model, name)
+    setattr(model, name, value)
+    try:
+        return words_differ(case, drain, result)
+    finally:
+        setattr(model, name, saved)
 
 
 def settle(case):
@@ -144,6 +278,20 @@ def write_case(case, drain, result, frozen=None):
     meta.append(result.status >> 1)
     meta.append(result.first_weight_frame)
     write_lines(os.path.join(folder, "meta.hex"), f"{tag} meta", meta, 8)
+
+    if case.pauses:
+        write_lines(os.path.join(folder, "pauses.hex"), f"{tag} setting writes in pauses {{cycle, addr, data}}",
+                    [(cycle << 40) | (addr << 32) | word(data) for cycle, addr, data in case.pauses], 18)
+    if case.status_timeline:
+        write_lines(os.path.join(folder, "weight_zero.hex"), f"{tag} WEIGHT_ZERO from a cycle on {{cycle, value}}",
+                    [(cycle << 32) | value for cycle, value in status_timeline(result)], 16)
+    if case.watch:
+        write_lines(os.path.join(folder, "watch.hex"), f"{tag} cycles at which WEIGHT_ZERO is read",
+                    case.watch, 8)
+    if case.interrupt is not None:
+        write_lines(os.path.join(folder, "interrupt.hex"),
+                    f"{tag} cycle of a core reset in mid-detection, and the first word that shows a move",
+                    case.interrupt, 8)
 
 
 def entries(result, number):
@@ -906,6 +1054,1064 @@ def case_restart():
     return case, drain, result
 
 
+# false-lock indicator (release 1.1)
+
+def indicator_events(track_entries):
+    """Samples at which the indicator sets and at which it clears."""
+    sets = []
+    clears = []
+    previous = 0
+    for index, entry in enumerate(track_entries):
+        flag = entry[FIELD["fl"]]
+        if flag and not previous:
+            sets.append(index)
+        elif previous and not flag:
+            clears.append(index)
+        previous = flag
+    return sets, clears
+
+
+def move_samples(track_entries):
+    """Samples whose residual the half-UI move changes."""
+    return [index for index, entry in enumerate(track_entries) if entry[FIELD["r_moved"]] != entry[FIELD["r"]]]
+
+
+def move_starts(track_entries):
+    """First samples of every move."""
+    moved = set(move_samples(track_entries))
+    return sorted(index for index in moved if index - 1 not in moved)
+
+
+def moved_right(track_entries, start, later=True):
+    """The eight samples from start on carry a move of 2^20 in its direction, and no sample next to them does."""
+    moved = set(move_samples(track_entries))
+    inside = all(start + j in moved for j in range(model.MOVE_SAMPLES))
+    if later:
+        steps = all(track_entries[start + j][FIELD["r_moved"]] ==
+                    min(track_entries[start + j][FIELD["r"]] + model.MOVE_STEP, model.BOUND)
+                    for j in range(model.MOVE_SAMPLES))
+    else:
+        steps = all(track_entries[start + j][FIELD["r_moved"]] ==
+                    max(track_entries[start + j][FIELD["r"]] - model.MOVE_STEP, -model.BOUND)
+                    for j in range(model.MOVE_SAMPLES))
+    return inside and steps and start - 1 not in moved and start + model.MOVE_SAMPLES not in moved
+
+
+def state_runs(track_entries):
+    """The false-lock state as (first sample, state) at every change, from ARMED at the start."""
+    runs = [(0, model.ARMED)]
+    for index, entry in enumerate(track_entries):
+        if entry[FIELD["S"]] != runs[-1][1]:
+            runs.append((index, entry[FIELD["S"]]))
+    return runs
+
+
+def returns_to_armed(track_entries):
+    """Samples that find a count of -127 in MOVED or WAITING and return the track to ARMED."""
+    floor = 1 - model.FALSE_LOCK_COUNT
+    return [index for index in range(1, len(track_entries))
+            if track_entries[index - 1][FIELD["S"]] != model.ARMED and track_entries[index][FIELD["S"]] == model.ARMED
+            and track_entries[index - 1][FIELD["band"]] == floor and track_entries[index][FIELD["band"]] == 0
+            and not track_entries[index][FIELD["fl"]]]
+
+
+def counts_down(track_entries, first, last):
+    """The count falls by one on every sample from first to last, and erasures keep it."""
+    return all(track_entries[index][FIELD["band"]] == track_entries[index - 1][FIELD["band"]] -
+               (0 if track_entries[index][FIELD["era"]] else 1) for index in range(first, last + 1))
+
+
+def move_shift(track_entries, start):
+    """The phase that a move adds: what its eight residuals add to the steps of P1 three samples later."""
+    total = 0
+    for index in range(start + 3, start + 3 + model.MOVE_SAMPLES):
+        entry = track_entries[index]
+        total += entry[FIELD["step"]] - model.sat(entry[FIELD["F"]] + track_entries[index - 3][FIELD["r"]], model.BOUND)
+    return total
+
+
+def stream_cycles(case, stream, number):
+    """Port cycles of every sample of a track, from the stimulus."""
+    cycles = []
+    k = number % model.TRACKS
+    for c in range(case.stim.cycles):
+        if case.stim.valid[stream][c] and (case.stim.data[stream][c] >> 10) & 3 == k:
+            cycles.append(c)
+    return cycles
+
+
+def case_false_lock():
+    """One track steps by half a UI from its lock at default settings, and the indicator moves it back.
+
+    The move takes the track to its true lock, so the indicator clears, MOVED counts down to -127 and
+    the track is ARMED again before the end. Stream 0 pauses for a while once its track 1 has zero
+    weight, so that a read of WEIGHT_ZERO can be placed inside the short time for which the indicator
+    is set.
+    """
+    epsilon = 0.002
+    samples = 600
+    number = 1
+    step_at = 200
+    writes = [(model.FREQ_INIT, freq_word(epsilon))]
+    case = Case("false_lock", samples * 4, writes, 116)
+    phases = case.rng.uniform(-0.05, 0.05, 32)
+    tracks = case.tracks(samples, epsilon, phases=phases)
+    tracks[number].shift(step_at, 0.5)
+    data = [track.adc() for track in tracks]
+    case.fill_all(data)
+    probe = run(case, 200)
+    sets, _ = indicator_events(entries(probe, number))
+    case.check(len(sets) == 1 and sets[0] > step_at, "the probe sets the indicator once, after the step")
+
+    # stream 0 idles for 120 cycles from the port cycle after sample S + 8 of the track
+    gap_start = stream_cycles(case, 0, number)[sets[0] + 8] + 1
+    valid = [[True] * case.stim.cycles for _ in range(model.TILES)]
+    for c in range(gap_start, gap_start + 120):
+        valid[0][c] = False
+    case.stim = model.Stimulus(case.stim.cycles)
+    case.fill_all(data, valid=valid)
+    case.status_timeline = True
+    drain, result = settle(case)
+
+    track_entries = entries(result, number)
+    sets, clears = indicator_events(track_entries)
+    case.check(len(sets) == 1 and len(clears) == 1 and sets[0] < clears[0], "the indicator sets once and clears")
+    start, end = sets[0], clears[0]
+    case.check(start - step_at <= 300, "it sets within 300 samples of the step")
+    case.check(track_entries[start - 1][FIELD["band"]] == model.FALSE_LOCK_COUNT - 1 and
+               track_entries[start][FIELD["band"]] == 0, "it sets on an in-band sample after a count of 127")
+    case.check(state_runs(track_entries)[:2] == [(0, model.ARMED), (start, model.MOVED)],
+               "the track goes from ARMED to MOVED on the sample that sets the indicator")
+    case.check(track_entries[start][FIELD["wt"]] > 0, "the sample that sets it keeps its weight")
+    case.check(all(entry[FIELD["wt"]] == 0 for entry in track_entries[start + 1:end + 1]),
+               "zero weight from the next sample to the one that clears it")
+    case.check(end >= start + model.MOVE_SAMPLES, "the indicator clears after the move")
+    case.check(track_entries[end][FIELD["avg"]] <= (case.settings.level ** 2) >> 4, "it clears at or below the floor")
+    after = track_entries[end + 1]
+    case.check(after[FIELD["wt"]] > 0 and after[FIELD["state"]] == model.RUN,
+               "the track runs again with weight on the first sample after the indicator clears")
+    case.check(track_entries[start + 1][FIELD["state"]] == model.COAST, "zero weight takes the track to COAST")
+    case.check(moved_right(track_entries, start), "the move adds 2^20 to the residual of eight samples")
+    case.check(move_samples(track_entries) == list(range(start, start + model.MOVE_SAMPLES)), "there is one move")
+    case.check(move_shift(track_entries, start) == 1 << 23, "the move shifts the phase by half a UI")
+
+    # MOVED counts down once the track is in true lock, and returns to ARMED
+    back = returns_to_armed(track_entries)
+    case.check(len(back) == 1 and state_runs(track_entries) == [(0, model.ARMED), (start, model.MOVED),
+                                                                (back[0], model.ARMED)],
+               "the track returns to ARMED once, from MOVED, on a sample that finds a count of -127")
+    case.check(counts_down(track_entries, end, back[0] - 1), "MOVED counts down on every sample from the clear")
+    case.check(all(entry[FIELD["band"]] == 0 for entry in track_entries[back[0]:]), "ARMED keeps a count of 0")
+    case.check(back[0] + 20 < samples, "the track is ARMED for the last samples")
+
+    case.check(min(entry[FIELD["wt"]] for entry in track_entries[-100:]) > 200, "the track regains its weight")
+    tail = [entry[FIELD["ph"]] for entry in track_entries[-150:]]
+    case.check(abs(np.mean(tail)) < 6.0, "the track is back in true lock")
+    others = [n for n in range(32) if n != number and any(entry[FIELD["fl"]] or entry[FIELD["S"]] != model.ARMED
+                                                          for entry in entries(result, n))]
+    case.check(not others, "no other track sets the indicator or leaves ARMED")
+    case.check(result.weight_zero == 0, "every track has weight at the end")
+
+    timeline = status_timeline(result)
+    inside = quiet_status(timeline, gap_start, gap_start + 120, 1 << number, 1 << number)
+    before = quiet_status(timeline, 4 * step_at, 4 * step_at + 200, 0xFFFFFFFF, 0)
+    case.check(inside is not None and before is not None, "reads of WEIGHT_ZERO with and without the track's bit")
+    case.watch = [before, inside]
+
+    case.check(words_differ(case, drain, result, variant=dropped(lambda tile, t, entry, state: True)),
+               "the words tell a missing move")
+    case.check(words_differ(case, drain, result, variant=reversed_move),
+               "the words tell a move in the wrong direction")
+    for value in (model.FALSE_LOCK_COUNT - 1, model.FALSE_LOCK_COUNT + 1):
+        case.check(changed_constant("FALSE_LOCK_COUNT", value, case, drain, result),
+                   f"the words tell a count of {value} from {model.FALSE_LOCK_COUNT}")
+    for value in (model.MOVE_SAMPLES - 1, model.MOVE_SAMPLES + 1):
+        case.check(changed_constant("MOVE_SAMPLES", value, case, drain, result),
+                   f"the words tell a move of {value} samples")
+    return case, drain, result
+
+
+def case_false_lock_band():
+    """Three tracks in true lock whose averages lie in the band: a fade, a quiet dropout and a noisy track.
+
+    Track 6 fades to 60% amplitude and track 19 loses its signal in noise of 75 from sample 100 to 480,
+    and track 28 carries noise of 64 throughout. Each moves later with the indicator set, stays in the
+    band and moves back earlier into WAITING, with no net change of phase. The fade and the dropout end,
+    their averages leave the band, and they return to ARMED.
+    """
+    epsilon = 0.006
+    samples = 800
+    fade, quiet, noisy = 6, 19, 28
+    first, last = 100, 480
+    writes = [(model.FREQ_INIT, freq_word(epsilon))]
+    case = Case("false_lock_band", samples * 4, writes, 122)
+    phases = case.rng.uniform(-0.05, 0.05, 32)
+    tracks = case.tracks(samples, epsilon, phases=phases)
+    amplitude = tracks[fade].amplitude
+    amplitude[first:first + 40] = np.linspace(100, 60, 40)
+    amplitude[first + 40:last] = 60
+    amplitude[last:last + 40] = np.linspace(60, 100, 40)
+    tracks[quiet].amplitude[first:last] = 0.0
+    tracks[quiet].noise[first:last] = 75.0
+    tracks[noisy].noise[:] = 64.0
+    case.fill_all([track.adc() for track in tracks])
+    case.status_timeline = True
+    drain, result = settle(case)
+
+    saved = model.FALSE_LOCK_COUNT
+    model.FALSE_LOCK_COUNT = 1 << 30
+    try:
+        unmoved = run(case, drain)
+    finally:
+        model.FALSE_LOCK_COUNT = saved
+
+    floor = (case.settings.level ** 2) >> 4
+    cleared_by_move = 0
+    for number in (fade, quiet, noisy):
+        trace = entries(result, number)
+        alone = entries(unmoved, number)
+        starts = move_starts(trace)
+        case.check(len(starts) == 2 and moved_right(trace, starts[0]) and moved_right(trace, starts[1], later=False),
+                   f"track {number} moves later and then earlier")
+        case.check(trace[starts[0]][FIELD["fl"]] and not any(entry[FIELD["fl"]] for entry in trace[starts[1]:]),
+                   f"track {number} sets on its first move and is clear from its second")
+        case.check(all(trace[start - 1][FIELD["band"]] == model.FALSE_LOCK_COUNT - 1 and
+                       floor < trace[start][FIELD["avg"]] <= case.settings.threshold for start in starts),
+                   f"track {number} moves on in-band samples at a count of 127")
+        cleared_by_move += trace[starts[1] - 1][FIELD["fl"]]
+        runs = state_runs(trace)
+        case.check(runs[:3] == [(0, model.ARMED), (starts[0], model.MOVED), (starts[1], model.WAITING)],
+                   f"track {number} goes from ARMED to MOVED to WAITING")
+        case.check(move_shift(trace, starts[0]) + move_shift(trace, starts[1]) == 0,
+                   f"the moves of track {number} add up to no change of phase")
+        case.check(all(entry[FIELD["wt"]] > 0 for entry in trace[starts[1] + 1:]
+                       if entry[FIELD["avg"]] <= case.settings.threshold and entry[FIELD["S"]] == model.WAITING and
+                       entry[FIELD["avg"]] >> case.settings.weight_shift < 255),
+                   f"track {number} has weight in WAITING as it would without the indicator")
+        slips = sum(entry[FIELD["slip"]] for entry in trace)
+        base_slips = sum(entry[FIELD["slip"]] for entry in alone)
+        travel = sum(entry[FIELD["step"]] for entry in trace) - sum(entry[FIELD["step"]] for entry in alone)
+        allowed = 2 if number == noisy else 0
+        case.check(slips > 0 and abs(slips - base_slips) <= allowed and abs(travel) < 1 << 20,
+                   f"track {number} slips {slips} times, as without the indicator, and ends within 1/16 UI of its "
+                   f"phase without it")
+        if number != noisy:
+            back = returns_to_armed(trace)
+            case.check(len(back) == 1 and runs == [(0, model.ARMED), (starts[0], model.MOVED),
+                                                   (starts[1], model.WAITING), (back[0], model.ARMED)] and
+                       back[0] > last and counts_down(trace, back[0] - model.FALSE_LOCK_COUNT, back[0] - 1),
+                       f"track {number} returns to ARMED after its average has left the band")
+            case.check(min(entry[FIELD["wt"]] for entry in trace[-50:]) > 200, f"track {number} regains its weight")
+        else:
+            case.check(len(runs) == 3, f"track {number} stays WAITING")
+    case.check(cleared_by_move >= 1, "a second move clears an indicator that is still set")
+    others = [n for n in range(32) if n not in (fade, quiet, noisy) and
+              any(entry[FIELD["S"]] != model.ARMED for entry in entries(result, n))]
+    case.check(not others, "no other track leaves ARMED")
+    case.check(sum(entry[FIELD["slip"]] for trace in result.traces.values() for entry in trace) ==
+               sum(entry[FIELD["slip"]] for trace in unmoved.traces.values() for entry in trace),
+               "all tracks together slip as often as without the indicator")
+
+    # reads of WEIGHT_ZERO with the indicators of the fade and the noisy track set
+    timeline = status_timeline(result)
+    case.watch = []
+    for number in (fade, noisy):
+        trace = entries(result, number)
+        sets, clears = indicator_events(trace)
+        cycles = stream_cycles(case, number // 4, number)
+        case.watch.append(quiet_status(timeline, cycles[sets[0] + 2], cycles[clears[0]], 1 << number, 1 << number,
+                                       steady=1 << number))
+    case.check(None not in case.watch, "WEIGHT_ZERO holds still long enough for each read")
+    case.watch.sort()
+
+    case.check(words_differ(case, drain, result, variant=dropped(
+        lambda tile, t, entry, state: entry[FIELD["r_moved"]] < entry[FIELD["r"]])),
+        "the words tell a missing move back")
+    case.check(words_differ(case, drain, result, variant=reversed_move), "the words tell moves in the wrong direction")
+    return case, drain, result
+
+
+def case_false_lock_coast():
+    """Four tracks step to the false lock with short coast windows and a weight shift of 3.
+
+    A weight shift of 3 gives a track at the false lock zero weight before its indicator sets, so the
+    track is already coasting, and two-sample COAST and REACQ windows put a save, a re-acquisition
+    and a restore inside every move.
+    """
+    epsilon = 0.002
+    samples = 640
+    steps = {2: 150, 13: 200, 22: 250, 31: 300}
+    writes = [(model.FREQ_INIT, freq_word(epsilon)), (model.RELIABILITY, 0x34), (model.COAST_REG, coast_word(2, 2))]
+    case = Case("false_lock_coast", samples * 4, writes, 120)
+    phases = case.rng.uniform(-0.05, 0.05, 32)
+    tracks = case.tracks(samples, epsilon, phases=phases)
+    for number, step_at in steps.items():
+        tracks[number].shift(step_at, 0.5)
+    case.fill_all([track.adc() for track in tracks])
+    case.status_timeline = True
+    drain, result = settle(case)
+
+    states_at_set = set()
+    moving_states = set()
+    restores = 0
+    changed = 0
+    for number, step_at in steps.items():
+        trace = entries(result, number)
+        sets, clears = indicator_events(trace)
+        case.check(len(sets) == 1 and len(clears) == 1 and step_at < sets[0] < clears[0],
+                   f"track {number} sets its indicator once after the step and clears it")
+        start = sets[0]
+        case.check(moved_right(trace, start) and move_starts(trace) == [start], f"track {number} moves once")
+        case.check(move_shift(trace, start) == 1 << 23, f"the move of track {number} shifts its phase by half a UI")
+        back = returns_to_armed(trace)
+        case.check(len(back) == 1 and
+                   state_runs(trace) == [(0, model.ARMED), (start, model.MOVED), (back[0], model.ARMED)],
+                   f"track {number} is MOVED from the set and returns to ARMED")
+        case.check(trace[start - 1][FIELD["wt"]] == 0, f"track {number} has zero weight before the set")
+        case.check(min(entry[FIELD["wt"]] for entry in trace[-50:]) > 200, f"track {number} regains its weight")
+        states_at_set.add(trace[start - 1][FIELD["state"]])
+        before = restores
+        for index in range(start, start + model.MOVE_SAMPLES):
+            moving_states.add(trace[index][FIELD["state"]])
+            if trace[index - 1][FIELD["state"]] == model.REACQ and trace[index][FIELD["state"]] == model.COAST:
+                restores += 1
+                changed += trace[index][FIELD["I"]] != trace[index - 1][FIELD["I"]]
+        case.check(restores > before, f"the move of track {number} holds a restore")
+    case.check(states_at_set == {model.COAST, model.REACQ}, "indicators set in COAST and in REACQ")
+    case.check(moving_states == {model.COAST, model.REACQ}, "moves run through COAST and REACQ")
+    case.check(changed >= 2, "restores inside moves change the integrator")
+    case.check(indicator_events(entries(result, 2))[0] and
+               entries(result, 2)[indicator_events(entries(result, 2))[0][0] - 1][FIELD["state"]] == model.COAST,
+               "track 2 of tile 0 sets while coasting")
+    others = [n for n in range(32) if n not in steps and any(entry[FIELD["fl"]] or entry[FIELD["S"]] != model.ARMED
+                                                              for entry in entries(result, n))]
+    case.check(not others, "no other track sets the indicator or leaves ARMED")
+
+    def drop(selected):
+        return dropped(lambda tile, t, entry, state: entry[FIELD["r_moved"]] != entry[FIELD["r"]] and
+                       selected(entry, state))
+
+    case.check(words_differ(case, drain, result, variant=drop(lambda entry, state: state == model.REACQ and
+                                                              entry[FIELD["state"]] == model.COAST)),
+               "the words tell a move lost on a restore")
+    case.check(words_differ(case, drain, result, variant=drop(lambda entry, state: entry[FIELD["state"]] ==
+                                                              model.REACQ)),
+               "the words tell a move lost in REACQ")
+    return case, drain, result
+
+
+def lock_moves(track_entries):
+    """First samples of every move, from the changes of the false-lock state.
+
+    A residual already at the bound in the direction of a move keeps its value, so move_starts, which
+    looks for changed residuals, can split or miss a move of a loop that pulls that hard.
+    """
+    return [index for index in range(1, len(track_entries))
+            if track_entries[index][FIELD["S"]] != track_entries[index - 1][FIELD["S"]] and
+            track_entries[index][FIELD["S"]] in (model.MOVED, model.WAITING)]
+
+
+def unclamped(later):
+    """A variant that lets the residual of a move in one direction past the bound."""
+    def residual(tile, t, entry, state):
+        r = entry[FIELD["r"]]
+        moved = entry[FIELD["r_moved"]]
+        if later and moved == model.BOUND and r > model.MOVE_STEP:
+            return r + model.MOVE_STEP
+        if not later and moved == -model.BOUND and r < -model.MOVE_STEP:
+            return r - model.MOVE_STEP
+        return None
+    return residual
+
+
+def case_false_lock_loop():
+    """Noisy tracks with a strong residual loop (KP 1) that runs on zero weight move twice.
+
+    Tracks 2 and 3 of every tile carry noise of 50 and 64, so their averages lie in the band, and each
+    moves later and then back earlier. With COAST_LEN 0 the loop runs through both moves, and its
+    residual often lies beyond 2^20, so the move saturates at 2^21 on some samples of either move. The
+    residual integrators take up the tape offset, so the global word stays near FREQ_INIT. On this fast
+    tape the word is positive, and the clamp of a move earlier changes the step of P1, while a move
+    later would reach the step bound with or without its clamp.
+    """
+    samples = 700
+    epsilon = 0.003
+    writes = [(model.FREQ_INIT, freq_word(epsilon)), (model.TRACK_LOOP, 0x81), (model.COAST_REG, coast_word(0, 64))]
+    case = Case("false_lock_loop", samples * 4, writes, 125)
+    phases = case.rng.uniform(-0.05, 0.05, 32)
+    tracks = case.tracks(samples, epsilon, phases=phases)
+    noisy = [number for number in range(32) if number % 4 >= 2]
+    for number in noisy:
+        tracks[number].noise[:] = 50.0 if number % 4 == 2 else 64.0
+    case.fill_all([track.adc() for track in tracks])
+    case.status_timeline = True
+    drain, result = settle(case)
+
+    step = model.MOVE_STEP
+    bound = model.BOUND
+    clamped = {True: [], False: []}
+    shown = {True: 0, False: 0}
+    for number in noisy:
+        trace = entries(result, number)
+        starts = lock_moves(trace)
+        case.check(len(starts) == 2 and state_runs(trace)[:3] == [(0, model.ARMED), (starts[0], model.MOVED),
+                                                                  (starts[1], model.WAITING)],
+                   f"track {number} goes from ARMED to MOVED to WAITING")
+        for later, start in zip((True, False), starts):
+            end = start + model.MOVE_SAMPLES
+            moving = range(start, end)
+            case.check(all(trace[index][FIELD["r_moved"]] == (min(trace[index][FIELD["r"]] + step, bound) if later
+                                                              else max(trace[index][FIELD["r"]] - step, -bound))
+                           for index in moving) and
+                       trace[start - 1][FIELD["r_moved"]] == trace[start - 1][FIELD["r"]] and
+                       trace[end][FIELD["r_moved"]] == trace[end][FIELD["r"]],
+                       f"track {number} moves {'later' if later else 'earlier'} on eight samples, saturated")
+            case.check(all(trace[index][FIELD["state"]] == model.RUN for index in moving),
+                       f"the loop of track {number} runs through the move")
+            for index in moving:
+                r = trace[index][FIELD["r"]]
+                if (r > step) if later else (r < -step):
+                    clamped[later].append((number, index))
+                    # the step of P1 three samples later, with the move clamped and without
+                    freq = trace[index + 3][FIELD["F"]]
+                    beyond = r + step if later else r - step
+                    shown[later] += model.sat(freq + beyond, bound) != model.sat(freq + trace[index][FIELD["r_moved"]],
+                                                                                 bound)
+        case.check(any(trace[index][FIELD["wt"]] == 0 for index in range(starts[0] + 1, starts[1])),
+                   f"track {number} has zero weight while its indicator is set")
+    for later in (True, False):
+        name = "later" if later else "earlier"
+        within = [(number, index) for number, index in clamped[later]
+                  if step < abs(entries(result, number)[index][FIELD["r"]]) < bound]
+        case.check(len({number for number, _ in clamped[later]}) >= 4 and len(within) >= 4,
+                   f"moves {name} of at least four tracks meet a residual beyond 2^20, four samples inside the bound")
+    case.check(shown[False] >= 2 and not shown[True], "the clamp changes the step of P1 only in moves earlier")
+    case.check(words_differ(case, drain, result, variant=unclamped(False)),
+               "the words tell a move earlier that is not clamped")
+    others = [n for n in range(32) if n not in noisy and any(entry[FIELD["S"]] != model.ARMED
+                                                             for entry in entries(result, n))]
+    case.check(not others, "no quiet track leaves ARMED")
+    return case, drain, result
+
+
+# Edge case settings: with the slicer level at 1020 every sample below 510 is decided 0, so no track
+# has a phase error, the loops and the global word stay at FREQ_INIT and the filter is a pure delay
+# until a move. The averaging shift of 1 lets an average approach a level from above through exactly
+# one more than it, so constant samples of 255 and 300 put it on the floor and on THRESHOLD. Half a
+# UI later the filter's coefficients add up to 66/64, and samples of 247 interpolate to 255.
+EDGE_LEVEL = 1020
+EDGE_FLOOR = (EDGE_LEVEL * EDGE_LEVEL) >> 4
+EDGE_THRESHOLD = 300 * 300
+EDGE_RELIABILITY = 0xF1
+EDGE_SAMPLES = 600
+EDGE_FLOOR_MOVED = 247
+EDGE_PAUSE_GAP = 24
+EDGE_FIRST_GAP = 160
+EDGE_FIRST_SAMPLES = 13
+
+
+def edge_probe(settings, xs, erasures, enabled, writes, freq=0):
+    """One track of an edge case through the model's tile alone, with the global word constant."""
+    tile = StateTile(0, copy.copy(settings), TAPS, [])
+    for n, x in enumerate(xs):
+        for address, data in writes.get(n, ()):
+            tile.settings.write(address, data)
+        tile.enable[0] = enabled[n]
+        tile.process(n, 0, int(x), int(erasures[n]), freq)
+    return tile.trace
+
+
+class EdgeTrack:
+    """Samples of one track of the edge case, built in segments."""
+
+    def __init__(self, rng, sign):
+        self.rng = rng
+        self.sign = sign
+        self.xs = []
+        self.erasures = []
+
+    def add(self, values, erase=0):
+        self.xs += [self.sign * int(v) for v in values]
+        self.erasures += [erase] * len(values)
+
+    def band(self, count, erase=0):
+        """In-band samples; the first three are the largest, so the average enters the band on the third."""
+        values = list(self.rng.integers(272, 289, count))
+        values[:3] = [288] * min(3, count)
+        self.add(values, erase)
+
+    def level(self, value, count, erase=0):
+        self.add([value] * count, erase)
+
+    def quiet(self, count):
+        self.add(self.rng.integers(120, 200, count))
+
+    def to(self, end):
+        return end - len(self.xs)
+
+    def erase(self, first, last):
+        for n in range(first, last):
+            self.erasures[n] = 1
+
+
+def first_where(track_entries, condition, start=0):
+    for index in range(start, len(track_entries)):
+        if condition(track_entries[index]):
+            return index
+    return None
+
+
+def case_false_lock_edges():
+    """The indicator at the edges of its window, on tracks with erasures and a disabled track.
+
+    Track 0 of every tile counts to 127, sets and moves, and clears after the move on an average
+    exactly at the floor, so MOVED counts down to -127 and returns to ARMED. Track 1 counts to 126 and
+    down on an average exactly at the floor, then meets THRESHOLD and one above it, and counts to 127
+    and down. Track 2 has erasures while its count runs and during its move, and track 3 is disabled
+    while its count runs and during its move. A last pause sets THRESHOLD to the floor, which empties
+    the band while track 2 is MOVED with a count over 100. Odd tiles send the same shapes with negative
+    samples.
+    """
+    writes = [(model.SLICE_LEVEL, EDGE_LEVEL), (model.THRESHOLD, EDGE_THRESHOLD),
+              (model.RELIABILITY, EDGE_RELIABILITY)]
+    settings = model.Settings.from_writes(writes)
+    rng = np.random.default_rng(117)
+    samples = EDGE_SAMPLES
+    on = [1] * samples
+    first_pause, second_pause, third_pause, fourth_pause, fifth_pause = 110, 140, 236, 260, 350
+    pauses = (first_pause, second_pause, third_pause, fourth_pause, fifth_pause)
+    empty = {fifth_pause: [(model.THRESHOLD, EDGE_FLOOR)]}
+    enabled_three = [0 if first_pause <= n < second_pause or third_pause <= n < fourth_pause else 1
+                     for n in range(samples)]
+
+    def probe(track, enabled=on):
+        return edge_probe(settings, track.xs, track.erasures, enabled, empty)
+
+    def new_track(sign):
+        return EdgeTrack(np.random.default_rng(int(rng.integers(1 << 30))), sign)
+
+    # track 0: in band to 40 samples after its move, then down in small steps, so that the filter's ripple
+    # keeps the average above the floor, to samples that interpolate to 255 half a UI later
+    def track_zero(sign):
+        track = new_track(sign)
+        track.level(0, 10)
+        track.band(track.to(samples))
+        first = move_starts(probe(track))[0]
+        del track.xs[first + 40:], track.erasures[first + 40:]
+        track.level(262, 20)
+        track.level(250, 20)
+        track.level(EDGE_FLOOR_MOVED, track.to(samples))
+        track.erase(fifth_pause - 3, fifth_pause)
+        return track
+
+    # track 1: 115 in-band samples bring the count to 126 on the average one above the floor
+    def track_one(sign, top):
+        track = new_track(sign)
+        track.level(0, 10)
+        track.band(115)
+        track.level(255, 30)
+        track.level(320, 4)
+        track.level(300, top)
+        track.level(320, 3)
+        track.quiet(track.to(samples))
+        track.erase(fifth_pause - 3, fifth_pause)
+        return track
+
+    # track 2: erasures while the count runs and during the move, then MOVED with a count over 100 when
+    # the band empties
+    def track_two(sign, rest):
+        track = new_track(sign)
+        track.level(0, 10)
+        track.band(track.to(60))
+        track.band(20, erase=1)
+        track.band(track.to(samples))
+        start = move_starts(probe(track))[0]
+        track.erase(start + 1, start + 5)
+        del track.xs[start + 40:], track.erasures[start + 40:]
+        track.quiet(track.to(rest))
+        track.band(track.to(samples))
+        track.erase(fifth_pause - 3, fifth_pause)
+        return track
+
+    # track 3: disabled from the first pause to the second, and from the third, which comes four samples
+    # after its set, to the fourth
+    def track_three(sign, zeros):
+        track = new_track(sign)
+        track.level(0, zeros)
+        track.band(track.to(fourth_pause + 40))
+        track.quiet(track.to(samples))
+        for pause in pauses:
+            track.erase(pause - 3, pause)
+        return track
+
+    # segment lengths, found on probes of the positive shape; the probes draw from rng, which is then put back
+    state = rng.bit_generator.state
+    top_one = next((top for top in range(20, 120) if max(
+        entry[FIELD["band"]] for entry in probe(track_one(1, top))[200:]) == model.FALSE_LOCK_COUNT - 1), None)
+    rest_two = next((rest for rest in range(220, 300) if 100 <= probe(track_two(1, rest))[fifth_pause - 4][
+        FIELD["band"]] <= 115), None)
+    zeros_three = next((zeros for zeros in range(100) if move_starts(
+        probe(track_three(1, zeros), enabled_three))[:1] == [third_pause - 4]), None)
+    if None in (top_one, rest_two, zeros_three):
+        raise AssertionError("false_lock_edges: no segment lengths give tracks 1 to 3 their edges")
+    rng.bit_generator.state = state
+
+    tracks = []
+    for i in range(model.TILES):
+        sign = 1 if i % 2 == 0 else -1
+        tracks += [track_zero(sign), track_one(sign, top_one), track_two(sign, rest_two),
+                   track_three(sign, zeros_three)]
+
+    # every stream sends 13 samples and idles, and stops for each pause before sample 4P
+    gaps = {EDGE_FIRST_SAMPLES: EDGE_FIRST_GAP}
+    for pause in pauses:
+        gaps[4 * pause] = EDGE_PAUSE_GAP
+    cycles, valid, pause_cycles = edge_stream(samples, gaps)
+    case = Case("false_lock_edges", cycles, writes, 117)
+    three = sum(1 << (4 * i + 3) for i in range(model.TILES))
+    case.pauses = [(pause_cycles[first_pause], model.TRACK_ENABLE, 0xFFFFFFFF & ~three),
+                   (pause_cycles[second_pause], model.TRACK_ENABLE, 0xFFFFFFFF),
+                   (pause_cycles[third_pause], model.TRACK_ENABLE, 0xFFFFFFFF & ~three),
+                   (pause_cycles[fourth_pause], model.TRACK_ENABLE, 0xFFFFFFFF),
+                   (pause_cycles[fifth_pause], model.THRESHOLD, EDGE_FLOOR)]
+    case.fill_all([track.xs for track in tracks], erasures=[track.erasures for track in tracks],
+                  valid=[valid] * model.TILES)
+    case.status_timeline = True
+    drain, result = settle(case)
+
+    # no phase error anywhere, so only the moves change a filter phase
+    everything = [entry for trace in result.traces.values() for entry in trace]
+    case.check(all(entry[FIELD["ph"]] == 0 and entry[FIELD["F"]] == 0 for entry in everything),
+               "no track has a phase error and the global word stays at 0")
+    for number in range(32):
+        alone = probe(tracks[number], enabled_three if number % 4 == 3 else on)
+        same = [entry[FIELD["n"]:] for entry in entries(result, number)] == [entry[FIELD["n"]:] for entry in alone]
+        case.check(same, f"track {number} behaves in the case as it does alone")
+
+    def held(number, index):
+        return tracks[number].erasures[index] or (number % 4 == 3 and not enabled_three[index])
+
+    for i in range(model.TILES):
+        # track 0
+        trace = entries(result, 4 * i)
+        sets, clears = indicator_events(trace)
+        starts = move_starts(trace)
+        case.check(len(sets) == 1 and starts == sets and trace[sets[0] - 1][FIELD["band"]] == model.FALSE_LOCK_COUNT - 1
+                   and moved_right(trace, sets[0]) and move_shift(trace, sets[0]) == 1 << 23,
+                   f"tile {i} track 0 sets at a count of 127 and moves once, later by half a UI")
+        end = clears[0] if len(clears) == 1 else 0
+        case.check(end > sets[0] + model.MOVE_SAMPLES and trace[end][FIELD["avg"]] == EDGE_FLOOR and
+                   trace[end - 1][FIELD["avg"]] == EDGE_FLOOR + 1,
+                   f"tile {i} track 0 clears after the move on an average exactly at the floor")
+        case.check(trace[end - 1][FIELD["band"]] == trace[end - 2][FIELD["band"]] + 1 and
+                   trace[end][FIELD["band"]] == trace[end - 1][FIELD["band"]] - 1,
+                   f"tile {i} track 0 counts up one above the floor and down at it")
+        case.check(trace[end][FIELD["wt"]] == 0 and trace[end + 1][FIELD["wt"]] > 0,
+                   f"tile {i} track 0 has weight from the sample after the clear")
+        back = returns_to_armed(trace)
+        case.check(len(back) == 1 and counts_down(trace, end, back[0] - 1) and
+                   state_runs(trace) == [(0, model.ARMED), (sets[0], model.MOVED), (back[0], model.ARMED)],
+                   f"tile {i} track 0 counts down in MOVED from the clear to -127 and returns to ARMED")
+        case.check(trace[-1][FIELD["avg"]] == EDGE_FLOOR and trace[-1][FIELD["wt"]] > 0 and
+                   all(entry[FIELD["band"]] == 0 for entry in trace[back[0]:]),
+                   f"tile {i} track 0 ends on the floor with weight and a count of 0")
+
+        # track 1
+        trace = entries(result, 4 * i + 1)
+        counts = [entry[FIELD["band"]] for entry in trace]
+        peak = counts.index(model.FALSE_LOCK_COUNT - 2)
+        case.check(max(counts[:200]) == model.FALSE_LOCK_COUNT - 2 and counts[peak + 1] == counts[peak] - 1 and
+                   trace[peak][FIELD["avg"]] == EDGE_FLOOR + 1 and trace[peak + 1][FIELD["avg"]] == EDGE_FLOOR,
+                   f"tile {i} track 1 counts to 126 and down on an average exactly at the floor")
+        over = first_where(trace, lambda entry: entry[FIELD["avg"]] == EDGE_THRESHOLD + 1, peak)
+        case.check(over is not None and trace[over][FIELD["wt"]] == 0 and counts[over] == counts[over - 1] - 1,
+                   f"tile {i} track 1 counts down with zero weight one above THRESHOLD")
+        case.check(trace[over + 1][FIELD["avg"]] == EDGE_THRESHOLD and trace[over + 1][FIELD["wt"]] > 0 and
+                   counts[over + 1] == counts[over] + 1, f"tile {i} track 1 counts up with weight at THRESHOLD")
+        top = counts.index(model.FALSE_LOCK_COUNT - 1)
+        case.check(top > over and counts[top + 1] == model.FALSE_LOCK_COUNT - 2 and
+                   trace[top][FIELD["avg"]] == EDGE_THRESHOLD and trace[top + 1][FIELD["avg"]] > EDGE_THRESHOLD,
+                   f"tile {i} track 1 counts to 127 at THRESHOLD and down above it")
+        case.check(not any(entry[FIELD["fl"]] or entry[FIELD["S"]] != model.ARMED for entry in trace),
+                   f"tile {i} track 1 never sets and stays ARMED")
+
+        # tracks 2 and 3: held samples while the count runs and during the move
+        for k in (2, 3):
+            number = 4 * i + k
+            trace = entries(result, number)
+            start = move_starts(trace)[0]
+            frozen = [index for index in range(1, start) if held(number, index)]
+            case.check(len(frozen) >= 20 and all(
+                trace[index][FIELD["band"]] == trace[index - 1][FIELD["band"]] > 0 and
+                trace[index][FIELD["avg"]] == trace[index - 1][FIELD["avg"]] and trace[index][FIELD["wt"]] == 0
+                for index in frozen), f"tile {i} track {k} keeps its count and average over held samples")
+            inside = [index for index in range(start + 1, start + model.MOVE_SAMPLES) if held(number, index)]
+            case.check(len(inside) >= 4 and moved_right(trace, start) and trace[start][FIELD["fl"]] and
+                       move_shift(trace, start) == 1 << 23,
+                       f"tile {i} track {k} sets and moves through {len(inside)} held samples")
+            case.check(move_starts(trace) == [start], f"tile {i} track {k} moves once")
+            if k == 3:
+                case.check(start == third_pause - 4 and not any(enabled_three[start + 4:start + 8]),
+                           f"tile {i} track 3 is disabled for the last four samples of its move")
+
+    # the empty band: track 2 is MOVED with a count over 100 and returns to ARMED
+    counted = [entries(result, number)[fifth_pause - 1][FIELD["band"]] for number in range(2, 32, 4)]
+    case.check(min(counted) >= 100, "track 2 of every tile has a count over 100 when the band empties")
+    case.check(all(entries(result, number)[fifth_pause - 1][FIELD["S"]] == model.MOVED for number in range(2, 32, 4)),
+               "track 2 of every tile is MOVED when the band empties")
+    case.check(not any(move_starts(entries(result, number)[fifth_pause - 1:]) for number in range(32)),
+               "no track moves once THRESHOLD is at the floor")
+    for number in range(2, 32, 4):
+        trace = entries(result, number)
+        back = returns_to_armed(trace)
+        case.check(len(back) == 1 and back[0] > fifth_pause and counts_down(trace, fifth_pause + 1, back[0] - 1) and
+                   trace[-1][FIELD["S"]] == model.ARMED,
+                   f"track {number} counts down to -127 once the band is empty and returns to ARMED")
+    later = [entry for number in range(2, 32, 4) for entry in entries(result, number)[fifth_pause:]]
+    case.check(all(entry[FIELD["wt"]] == 0 for entry in later if entry[FIELD["avg"]] > EDGE_FLOOR),
+               "averages above the floor have zero weight once THRESHOLD is at the floor")
+
+    # reads of WEIGHT_ZERO: after the first samples, with track 0 set, and with the band empty
+    timeline = status_timeline(result)
+    case.watch = [quiet_status(timeline, EDGE_FIRST_SAMPLES, EDGE_FIRST_SAMPLES + EDGE_FIRST_GAP, 0xFFFFFFFF, 0),
+                  quiet_status(timeline, pause_cycles[second_pause], pause_cycles[fifth_pause], 0x1, 0x1),
+                  quiet_status(timeline, pause_cycles[fifth_pause] + 200, cycles, 0x5, 0x4)]
+    case.check(None not in case.watch, "WEIGHT_ZERO holds still long enough for each read")
+
+    case.check(words_differ(case, drain, result, variant=dropped(
+        lambda tile, t, entry, state: entry[FIELD["era"]] or not tile.enable[t])),
+        "the words tell a move that skips held samples")
+    for value in (model.FALSE_LOCK_COUNT - 1, model.FALSE_LOCK_COUNT + 1):
+        case.check(changed_constant("FALSE_LOCK_COUNT", value, case, drain, result),
+                   f"the words tell a count of {value} from {model.FALSE_LOCK_COUNT}")
+    return case, drain, result
+
+
+def case_false_lock_states():
+    """MOVED and WAITING on synthetic tracks, then a slicer level below 4, which empties the band.
+
+    Track 0 of every tile moves later and back earlier, holds a count of 127 in WAITING, counts down
+    on an average above THRESHOLD and back up. Track 1 counts down in MOVED on an average above
+    THRESHOLD, returns to ARMED once its average is below the floor, and then moves later again.
+    Track 2 counts up and down in ARMED, and track 3 moves twice, each time later than track 0. The edge settings
+    hold every phase error at 0. A pause then sets the slicer level to 3, so B is 0 and an average that
+    lies between B and THRESHOLD counts nothing up: the MOVED and WAITING tracks count down to -127 and
+    return to ARMED, and the ARMED track counts down to 0. The core-reset test stops the case when track
+    0 is half-way through its move back, with track 1 MOVED at a negative count, track 2 ARMED at a count
+    over 100 and track 3 MOVED with its indicator set.
+    """
+    writes = [(model.SLICE_LEVEL, EDGE_LEVEL), (model.THRESHOLD, EDGE_THRESHOLD),
+              (model.RELIABILITY, EDGE_RELIABILITY)]
+    settings = model.Settings.from_writes(writes)
+    rng = np.random.default_rng(121)
+    pause = 500
+    samples = pause + 300
+    low_level = 3
+    steady = 280
+    on = [1] * samples
+    lowered = {pause: [(model.SLICE_LEVEL, low_level)]}
+
+    def probe(track):
+        return edge_probe(settings, track.xs, track.erasures, on, lowered)
+
+    def new_track(sign):
+        return EdgeTrack(np.random.default_rng(int(rng.integers(1 << 30))), sign)
+
+    def cut(track, end):
+        del track.xs[end:], track.erasures[end:]
+
+    # Every track is held at 0 for the 20 samples before the pause, so that the samples still in the
+    # pipeline interpolate to 0 and slice to 0 at either level. The next 20 are held too, while the
+    # filter fills with constant samples that slice to +1 or -1 with no phase error.
+    def lower(track):
+        cut(track, pause - 20)
+        track.level(0, 20, erase=1)
+        track.level(steady, 20, erase=1)
+        track.level(steady, track.to(samples))
+        return track
+
+    # track 0: two moves, then WAITING at 127, above THRESHOLD for a while, and back to 127
+    def track_zero(sign):
+        track = new_track(sign)
+        track.level(0, 10)
+        track.band(track.to(samples))
+        second = move_starts(probe(track))[1]
+        full = first_where(probe(track), lambda entry: entry[FIELD["band"]] == model.FALSE_LOCK_COUNT - 1, second)
+        cut(track, full + 15)
+        track.level(320, 12)
+        track.band(track.to(pause))
+        return lower(track)
+
+    # track 1: above THRESHOLD in MOVED, below the floor to ARMED, and a new move later
+    def track_one(sign):
+        track = new_track(sign)
+        track.level(0, 10)
+        track.band(track.to(samples))
+        first = move_starts(probe(track))[0]
+        cut(track, first + 10)
+        track.level(320, 20)
+        track.quiet(track.to(samples))
+        back = returns_to_armed(probe(track))[0]
+        cut(track, back + 5)
+        track.band(track.to(pause))
+        return lower(track)
+
+    # track 2: a count of 48 that a count kept through the core reset would carry to 127, then a count
+    # over 100 at the core reset, and about 95 at the pause
+    def track_two(sign, moment):
+        track = new_track(sign)
+        track.level(0, 10)
+        track.band(50)
+        track.quiet(moment - 112 - len(track.xs))
+        track.band(track.to(moment + 1))
+        track.quiet(track.to(pause - 20 - 97))
+        track.band(track.to(pause))
+        return lower(track)
+
+    # track 3: two moves, the first while track 0 moves back
+    def track_three(sign, zeros):
+        track = new_track(sign)
+        track.level(0, zeros)
+        track.band(track.to(pause))
+        return lower(track)
+
+    # segment lengths, found on probes of the positive shape; the probes draw from rng, which is then put back
+    state = rng.bit_generator.state
+    moment = move_starts(probe(track_zero(1)))[1] + 4
+    zeros_three = next((zeros for zeros in range(200) if move_starts(probe(track_three(1, zeros)))[:1] ==
+                        [moment - 40]), None)
+    if zeros_three is None:
+        raise AssertionError("false_lock_states: no length of zeros moves track 3 before the core reset")
+    rng.bit_generator.state = state
+
+    tracks = []
+    for i in range(model.TILES):
+        sign = 1 if i % 2 == 0 else -1
+        tracks += [track_zero(sign), track_one(sign), track_two(sign, moment), track_three(sign, zeros_three)]
+    if any(len(track.xs) != samples for track in tracks):
+        raise AssertionError("false_lock_states: the tracks differ in length")
+
+    gaps = {EDGE_FIRST_SAMPLES: EDGE_FIRST_GAP, 4 * pause: EDGE_PAUSE_GAP}
+    cycles, valid, pause_cycles = edge_stream(samples, gaps)
+    case = Case("false_lock_states", cycles, writes, 121)
+    case.pauses = [(pause_cycles[pause], model.SLICE_LEVEL, low_level)]
+    case.fill_all([track.xs for track in tracks], erasures=[track.erasures for track in tracks],
+                  valid=[valid] * model.TILES)
+    case.status_timeline = True
+    drain, result = settle(case)
+
+    everything = [entry for trace in result.traces.values() for entry in trace]
+    case.check(all(entry[FIELD["ph"]] == 0 and entry[FIELD["F"]] == 0 for entry in everything),
+               "no track has a phase error and the global word stays at 0")
+    for number in range(32):
+        alone = probe(tracks[number])
+        same = [entry[FIELD["n"]:] for entry in entries(result, number)] == [entry[FIELD["n"]:] for entry in alone]
+        case.check(same, f"track {number} behaves in the case as it does alone")
+    held = [entry for entry in everything if pause - 3 <= entry[FIELD["n"]] < pause]
+    case.check(all(entry[FIELD["era"]] and entry[FIELD["y"]] == 0 and entry[FIELD["a"]] == 0 for entry in held),
+               "every track's last three samples before the pause are held and slice 0")
+    after = [entry for entry in everything if entry[FIELD["n"]] >= pause + 20]
+    case.check(all(entry[FIELD["a"]] != 0 and 0 < entry[FIELD["avg"]] <= EDGE_THRESHOLD for entry in after),
+               "after the pause every track slices +1 or -1, with an average above 0 and at most THRESHOLD")
+
+    maximum = model.FALSE_LOCK_COUNT - 1
+    for i in range(model.TILES):
+        # track 0
+        trace = entries(result, 4 * i)
+        starts = move_starts(trace)
+        runs = state_runs(trace)
+        case.check(len(starts) == 2 and moved_right(trace, starts[0]) and moved_right(trace, starts[1], later=False),
+                   f"tile {i} track 0 moves later and then earlier")
+        case.check(move_shift(trace, starts[0]) + move_shift(trace, starts[1]) == 0,
+                   f"tile {i} track 0 ends its two moves at the phase it started from")
+        case.check(trace[starts[0]][FIELD["fl"]] and not trace[starts[1]][FIELD["fl"]] and
+                   trace[starts[1] - 1][FIELD["fl"]] and trace[starts[1] - 1][FIELD["band"]] == maximum and
+                   trace[starts[1]][FIELD["band"]] == 0,
+                   f"tile {i} track 0 sets on its first move and clears on its second, each at a count of 127")
+        case.check(runs[:3] == [(0, model.ARMED), (starts[0], model.MOVED), (starts[1], model.WAITING)],
+                   f"tile {i} track 0 goes from ARMED to MOVED to WAITING")
+        full = [index for index in range(starts[1], pause) if trace[index][FIELD["band"]] == maximum]
+        hold = [index for index in full if index - 1 in full]
+        case.check(len(hold) >= 20 and all(trace[index][FIELD["avg"]] <= EDGE_THRESHOLD and
+                                           trace[index][FIELD["S"]] == model.WAITING and
+                                           not move_starts(trace[:index + 1])[2:] for index in hold),
+                   f"tile {i} track 0 holds a count of 127 in WAITING over {len(hold)} in-band samples")
+        over = [index for index in range(starts[1], pause) if trace[index][FIELD["avg"]] > EDGE_THRESHOLD]
+        case.check(len(over) >= 8 and counts_down(trace, over[0], over[-1]) and trace[over[0] - 1][FIELD["band"]] ==
+                   maximum and all(trace[index][FIELD["wt"]] == 0 for index in over),
+                   f"tile {i} track 0 counts down from 127 in WAITING with zero weight above THRESHOLD")
+        case.check(trace[pause - 21][FIELD["band"]] == maximum and trace[pause - 21][FIELD["S"]] == model.WAITING,
+                   f"tile {i} track 0 is WAITING at 127 before the pause")
+
+        # track 1
+        trace = entries(result, 4 * i + 1)
+        starts = move_starts(trace)
+        back = returns_to_armed(trace)
+        case.check(len(starts) == 2 and all(moved_right(trace, start) for start in starts) and
+                   all(trace[start][FIELD["fl"]] for start in starts),
+                   f"tile {i} track 1 moves later twice, with the indicator set")
+        case.check(len(back) == 2 and starts[0] < back[0] < starts[1] < pause < back[1] and
+                   state_runs(trace) == [(0, model.ARMED), (starts[0], model.MOVED), (back[0], model.ARMED),
+                                         (starts[1], model.MOVED), (back[1], model.ARMED)],
+                   f"tile {i} track 1 returns to ARMED between its moves and after the pause")
+        over = [index for index in range(starts[0], back[0]) if trace[index][FIELD["avg"]] > EDGE_THRESHOLD]
+        case.check(len(over) >= 15 and counts_down(trace, over[0], over[-1]) and
+                   trace[over[-1]][FIELD["band"]] < 0 and trace[over[-1]][FIELD["fl"]],
+                   f"tile {i} track 1 counts down in MOVED above THRESHOLD to below 0")
+        case.check(all(trace[index][FIELD["fl"]] and trace[index][FIELD["wt"]] == 0
+                       for index in range(starts[1] + 1, back[1])) and
+                   not trace[back[1]][FIELD["fl"]] and trace[back[1] + 1][FIELD["wt"]] > 0,
+                   f"tile {i} track 1 keeps its indicator with B at 0 until it returns to ARMED")
+        case.check(counts_down(trace, pause, back[1] - 1), f"tile {i} track 1 counts down in MOVED from the pause")
+
+        # track 2
+        trace = entries(result, 4 * i + 2)
+        counts = [entry[FIELD["band"]] for entry in trace]
+        case.check(not move_starts(trace) and all(entry[FIELD["S"]] == model.ARMED for entry in trace),
+                   f"tile {i} track 2 stays ARMED and never moves")
+        zero = pause + 20 + counts[pause - 21]
+        case.check(85 <= counts[pause - 21] < maximum and counts_down(trace, pause, zero - 1) and
+                   all(count == 0 for count in counts[zero:]),
+                   f"tile {i} track 2 counts down to 0 from the pause and stays there")
+
+        # track 3
+        trace = entries(result, 4 * i + 3)
+        starts = move_starts(trace)
+        back = returns_to_armed(trace)
+        case.check(len(starts) == 2 and moved_right(trace, starts[0]) and moved_right(trace, starts[1], later=False)
+                   and len(back) == 1 and back[0] > pause and
+                   state_runs(trace) == [(0, model.ARMED), (starts[0], model.MOVED), (starts[1], model.WAITING),
+                                         (back[0], model.ARMED)],
+                   f"tile {i} track 3 moves twice and returns to ARMED from WAITING after the pause")
+        case.check(counts_down(trace, pause, back[0] - 1), f"tile {i} track 3 counts down in WAITING from the pause")
+
+    last = [entries(result, number)[-1] for number in range(32)]
+    case.check(all(entry[FIELD["S"]] == model.ARMED for entry in last), "every track ends ARMED")
+    nothing_up = [entry for entry in after if entry[FIELD["band"]] > 0]
+    case.check(all(entry[FIELD["band"]] < previous[FIELD["band"]] for entry in nothing_up
+                   for previous in [entries(result, entry[FIELD["tile"]] * 4 + entry[FIELD["track"]])[
+                       entry[FIELD["n"]] - 1]]), "no count goes up once the level is 3")
+
+    # The core reset comes when sample S + 4 of the move back of track 0 of tile 0 reaches P10.
+    reset_cycle = stream_cycles(case, 0, 0)[moment] + 9
+    states = [entries(result, number)[moment] for number in range(4)]
+    case.check(states[0][FIELD["S"]] == model.WAITING and states[0][FIELD["r_moved"]] < states[0][FIELD["r"]] and
+               states[1][FIELD["S"]] == model.MOVED and states[1][FIELD["band"]] < -50 and
+               states[2][FIELD["S"]] == model.ARMED and states[2][FIELD["band"]] > 100 and
+               states[3][FIELD["S"]] == model.MOVED and states[3][FIELD["fl"]] and states[3][FIELD["band"]] > 30,
+               "at the core reset track 0 moves back, and tracks 1, 2 and 3 are MOVED, ARMED and MOVED")
+    case.check(all(not reset_cycle - 100 < cycle < reset_cycle + 100 for cycle, _, _ in case.pauses),
+               "no pause is near the core reset")
+    saved = model.FALSE_LOCK_COUNT
+    model.FALSE_LOCK_COUNT = 1 << 30
+    try:
+        unmoved = run(case, drain)
+    finally:
+        model.FALSE_LOCK_COUNT = saved
+    shown = max(first_difference(result.words[i], unmoved.words[i]) for i in range(model.TILES))
+    last_sample = stream_cycles(case, 0, shown % 4)[6 * (shown // 4) + 5]
+    case.check(last_sample + 40 < reset_cycle, f"word {shown}, the first to show a move, leaves before the core reset")
+    case.interrupt = [reset_cycle, shown]
+
+    # reads of WEIGHT_ZERO: after the first samples, with track 3 set, and with track 1 set and clear at level 3
+    timeline = status_timeline(result)
+    one = entries(result, 1)
+    three_clear = move_starts(entries(result, 3))[1]
+    back_one = returns_to_armed(one)[1]
+    case.watch = [quiet_status(timeline, EDGE_FIRST_SAMPLES, EDGE_FIRST_SAMPLES + EDGE_FIRST_GAP, 0xFFFFFFFF, 0),
+                  quiet_status(timeline, reset_cycle + 100, stream_cycles(case, 0, 3)[three_clear], 0x8, 0x8),
+                  quiet_status(timeline, pause_cycles[pause] + 100, stream_cycles(case, 0, 1)[back_one], 0x2, 0x2),
+                  quiet_status(timeline, stream_cycles(case, 0, 1)[back_one] + 8, cycles, 0x2, 0x0)]
+    case.check(None not in case.watch, "WEIGHT_ZERO holds still long enough for each read")
+
+    case.check(words_differ(case, drain, result, variant=reversed_move), "the words tell moves in the wrong direction")
+    for value in (model.FALSE_LOCK_COUNT - 1, model.FALSE_LOCK_COUNT + 1):
+        case.check(changed_constant("FALSE_LOCK_COUNT", value, case, drain, result),
+                   f"the words tell a count of {value} from {model.FALSE_LOCK_COUNT}")
+    return case, drain, result
+
+
+def step_bound_case(name, direction):
+    """Moves on a tape 3/32 of a sample per sample off its nominal speed, where the step bound shortens
+    one move of each pair.
+
+    FREQ_INIT is 1.5 * 2^20 with the sign of direction, and with the edge settings no track has a phase
+    error, so the global word stays there and every residual is 0. A move in the direction of the tape
+    then reaches the bound of 2^21 after half of its 2^20, so it shifts the phase by a quarter of a UI,
+    while a move against it shifts it by half. Every track moves later and back earlier, starting a few
+    samples after the one before it.
+    """
+    freq = direction * 3 * (1 << 19)
+    writes = [(model.SLICE_LEVEL, EDGE_LEVEL), (model.THRESHOLD, EDGE_THRESHOLD),
+              (model.RELIABILITY, EDGE_RELIABILITY), (model.FREQ_INIT, freq)]
+    settings = model.Settings.from_writes(writes)
+    samples = 560
+    case = Case(name, samples * 4, writes, 123 if direction > 0 else 124)
+    data = []
+    for number in range(32):
+        sign = 1 if number % 2 == 0 else -1
+        lead = [0] * (10 + 2 * number)
+        data.append([sign * value for value in lead + [280] * (samples - len(lead))])
+    case.fill_all(data)
+    case.status_timeline = True
+    drain, result = settle(case)
+
+    everything = [entry for trace in result.traces.values() for entry in trace]
+    case.check(all(entry[FIELD["ph"]] == 0 and entry[FIELD["F"]] == freq for entry in everything),
+               "no track has a phase error and the global word stays at FREQ_INIT")
+    case.check(sum(entry[FIELD["slip"]] for entry in everything) > 32 * 20, "every track slips often")
+    later = 1 << 22 if direction > 0 else 1 << 23
+    earlier = -(1 << 23) if direction > 0 else -(1 << 22)
+    for number in range(32):
+        trace = entries(result, number)
+        alone = edge_probe(settings, data[number], [0] * samples, [1] * samples, {}, freq)
+        case.check([entry[FIELD["n"]:] for entry in trace] == [entry[FIELD["n"]:] for entry in alone],
+                   f"track {number} behaves in the case as it does alone")
+        starts = move_starts(trace)
+        case.check(len(starts) == 2 and moved_right(trace, starts[0]) and moved_right(trace, starts[1], later=False)
+                   and state_runs(trace) == [(0, model.ARMED), (starts[0], model.MOVED), (starts[1], model.WAITING)],
+                   f"track {number} moves later and back earlier")
+        case.check(move_shift(trace, starts[0]) == later and move_shift(trace, starts[1]) == earlier,
+                   f"track {number} moves by {later / (1 << 24)} and {earlier / (1 << 24)} of a UI")
+        shortened = starts[0] if direction > 0 else starts[1]
+        case.check(all(trace[index][FIELD["step"]] == direction * model.BOUND and
+                       abs(freq + trace[index][FIELD["r_used"]]) > model.BOUND
+                       for index in range(shortened + 3, shortened + 3 + model.MOVE_SAMPLES)),
+                   f"every step of the shortened move of track {number} is at the bound")
+
+    # reads of WEIGHT_ZERO with every track MOVED and with every track WAITING
+    timeline = status_timeline(result)
+    case.watch = [quiet_status(timeline, 0, case.stim.cycles, 0xFFFFFFFF, 0xFFFFFFFF),
+                  quiet_status(timeline, 4 * 300, case.stim.cycles, 0xFFFFFFFF, 0)]
+    case.check(None not in case.watch, "WEIGHT_ZERO holds still long enough for each read")
+    case.check(words_differ(case, drain, result, variant=reversed_move), "the words tell moves in the wrong direction")
+    return case, drain, result
+
+
+def case_false_lock_fast():
+    return step_bound_case("false_lock_fast", 1)
+
+
+def case_false_lock_slow():
+    return step_bound_case("false_lock_slow", -1)
+
+
+def edge_stream(samples, gaps):
+    """Valid cycles of a stream that idles before the samples that gaps gives, and the middle cycle of each gap."""
+    cycles = 4 * samples + sum(gaps.values())
+    valid = [True] * cycles
+    middle = {}
+    c = 0
+    for index in range(4 * samples):
+        if index in gaps:
+            for g in range(c, c + gaps[index]):
+                valid[g] = False
+            middle[index // 4] = c + gaps[index] // 2
+            c += gaps[index]
+        c += 1
+    return cycles, valid, middle
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -923,6 +2129,14 @@ CASE_BUILDERS = {
     "limits": case_limits,
     "loop_limits": case_loop_limits,
     "restart": case_restart,
+    "false_lock": case_false_lock,
+    "false_lock_edges": case_false_lock_edges,
+    "false_lock_coast": case_false_lock_coast,
+    "false_lock_band": case_false_lock_band,
+    "false_lock_fast": case_false_lock_fast,
+    "false_lock_slow": case_false_lock_slow,
+    "false_lock_states": case_false_lock_states,
+    "false_lock_loop": case_false_lock_loop,
 }
 
 

@@ -20,6 +20,11 @@ FEEDER_DELAY = 3
 ALL_ONES = 0xFFFFFFFF
 
 RUN, COAST, REACQ = 0, 1, 2
+# false-lock indicator (release 1.1): net in-band samples for a move, and the half-UI move
+FALSE_LOCK_COUNT = 128
+MOVE_SAMPLES = 8
+MOVE_STEP = 1 << 20
+ARMED, MOVED, WAITING = 0, 1, 2
 STATE_NAMES = ("RUN", "COAST", "REACQ")
 
 # register addresses
@@ -122,6 +127,11 @@ class TrackState:
         self.saved = 0
         self.residuals = [0, 0, 0]
         self.samples = 0
+        self.band_count = 0
+        self.false_lock = 0
+        self.lock_state = ARMED
+        self.move = 0
+        self.move_down = 0
 
 
 class Tile:
@@ -251,7 +261,38 @@ class Tile:
         held = erasure or not self.enable[t]
         if not held:
             track.avg += (e2 - track.avg) >> settings.avg_shift
-        if held or track.avg > settings.threshold:
+
+        # P9 false-lock indicator. The weight takes the indicator as it stood before this sample.
+        # A count of samples whose average lies in the band above (L * L) >> 4 and at or below
+        # THRESHOLD, against those outside it, moves the track's phase by half a UI at
+        # FALSE_LOCK_COUNT net samples: later from ARMED, with the indicator set, and back from
+        # MOVED, with it clear. MOVED and WAITING return to ARMED after as many net samples
+        # outside the band.
+        false_lock = track.false_lock
+        if not held:
+            band_floor = (level * level) >> 4
+            in_band = band_floor != 0 and band_floor < track.avg <= settings.threshold
+            if track.avg <= band_floor:
+                track.false_lock = 0
+            if in_band:
+                if track.band_count < FALSE_LOCK_COUNT - 1:
+                    track.band_count += 1
+                elif track.lock_state != WAITING:
+                    track.band_count = 0
+                    track.move = MOVE_SAMPLES
+                    track.move_down = track.lock_state == MOVED
+                    track.false_lock = 1 if track.lock_state == ARMED else 0
+                    track.lock_state = WAITING if track.lock_state == MOVED else MOVED
+            elif track.lock_state == ARMED:
+                if track.band_count:
+                    track.band_count -= 1
+            elif track.band_count > 1 - FALSE_LOCK_COUNT:
+                track.band_count -= 1
+            else:
+                track.band_count = 0
+                track.false_lock = 0
+                track.lock_state = ARMED
+        if held or track.avg > settings.threshold or false_lock:
             weight = 0
         else:
             weight = 255 - min(255, track.avg >> settings.weight_shift)
@@ -295,12 +336,17 @@ class Tile:
             r = sat(track.integrator - (u >> settings.kp), BOUND)
         else:
             r = track.integrator
-        track.residuals = [track.residuals[1], track.residuals[2], r]
+        r_used = r
+        if track.move:
+            r_used = max(r - MOVE_STEP, -BOUND) if track.move_down else min(r + MOVE_STEP, BOUND)
+            track.move -= 1
+        track.residuals = [track.residuals[1], track.residuals[2], r_used]
 
         if self.trace is not None:
             self.trace.append((cycle, self.index, t, track.samples, x, erasure, freq, residual, step,
                                track.phi, track.window, phase, slip, direction, acc, y, a, e, ph,
-                               track.avg, weight, track.state, track.count, track.integrator, r))
+                               track.avg, weight, track.state, track.count, track.integrator, r,
+                               track.band_count, track.false_lock, r_used))
         track.samples += 1
 
         # P11 weighted error
@@ -537,7 +583,8 @@ def read_case(folder):
     return Settings.from_writes(writes), stim, meta
 
 
-TRACE_HEADER = "cycle tile track n x era F r_used step phi w p slip dir s y a e ph avg wt state count I r"
+TRACE_HEADER = ("cycle tile track n x era F r_used step phi w p slip dir s y a e ph avg wt state count I r "
+                "band fl r_moved")
 TRACE_FIELDS = {name: index for index, name in enumerate(TRACE_HEADER.split())}
 
 

@@ -79,6 +79,8 @@ module gtr_tile #(
   logic                 occupied_p9;
   logic                 held_p9;
   logic                 weight_zero;
+  logic                 move;
+  logic                 move_down;
   logic signed [11:0]   phase_error_p10;
   logic [7:0]           weight_p10;
   logic                 occupied_p10;
@@ -201,6 +203,7 @@ module gtr_tile #(
     .scan_en         (scan_en),
     .reset           (reset),
     .advance         (advance),
+    .level           (level),
     .avg_shift       (avg_shift),
     .weight_shift    (weight_shift),
     .threshold       (threshold),
@@ -213,6 +216,8 @@ module gtr_tile #(
     .occupied_p9     (occupied_p9),
     .held_p9         (held_p9),
     .weight_zero     (weight_zero),
+    .move            (move),
+    .move_down       (move_down),
     .phase_error_p10 (phase_error_p10),
     .weight_p10      (weight_p10),
     .occupied_p10    (occupied_p10),
@@ -232,6 +237,8 @@ module gtr_tile #(
     .occupied_p9    (occupied_p9),
     .held_p9        (held_p9),
     .weight_zero    (weight_zero),
+    .move           (move),
+    .move_down      (move_down),
     .residual       (residual)
   );
 

@@ -2,7 +2,8 @@
 // The state machine decides for each sample whether the loop runs, holds, saves its
 // integrator or restores it. P10 also prepares the shifted error terms and the residual for a
 // saturated integrator, so P11 has one subtraction on each path. Per-track state rotates in
-// rings on every accepted sample.
+// rings on every accepted sample, and a half-UI move adds or subtracts 2^20 as a residual enters
+// the head of its ring, off the PI path.
 module gtr_tile_loop (
   input  logic               clk,
   input  logic               scan_en,
@@ -16,6 +17,8 @@ module gtr_tile_loop (
   input  logic               occupied_p9,
   input  logic               held_p9,
   input  logic               weight_zero,
+  input  logic               move,
+  input  logic               move_down,
   output logic signed [22:0] residual
 );
 
@@ -33,6 +36,7 @@ module gtr_tile_loop (
   } loop_mode_t;
 
   localparam logic signed [29:0] LIMIT = 30'sd2097152;
+  localparam logic signed [22:0] MOVE_STEP = 23'sd1048576;
 
   logic               gated_clk;
   logic [15:0]        coast_last;
@@ -49,6 +53,8 @@ module gtr_tile_loop (
   logic               reacq_done;
   loop_mode_t         mode;
   loop_mode_t         mode_p10;
+  logic               move_p10;
+  logic               move_down_p10;
   logic               occupied_p10;
   logic signed [27:0] integral_shifted;
   logic signed [27:0] proportional_shifted;
@@ -71,6 +77,9 @@ module gtr_tile_loop (
   logic signed [22:0] integrator_next;
   logic signed [22:0] saved_next;
   logic signed [22:0] residual_next;
+  logic               move_pending;
+  logic               move_down_pending;
+  logic signed [22:0] residual_moved;
 
   gtr_clock_gate gate (
     .clk         (clk),
@@ -172,6 +181,8 @@ module gtr_tile_loop (
   // P10
   always_ff @(posedge gated_clk) begin
     mode_p10 <= mode;
+    move_p10 <= move;
+    move_down_p10 <= move_down;
     integral_term <= integral_shifted;
     combined_term <= combined_shifted;
     upper_residual <= limit(upper_wide);
@@ -231,6 +242,29 @@ module gtr_tile_loop (
     end
   end
 
+  // The move is added one step after the residual is written, as it enters the head. A
+  // residual that only recirculates past an empty P10 is written without the flag, so it is
+  // never moved twice.
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      move_pending <= 1'b0;
+    end else begin
+      move_pending <= occupied_p10 && move_p10;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    move_down_pending <= move_down_p10;
+  end
+
+  always_comb begin
+    if (move_down_pending) begin
+      residual_moved = (residual_ring[1] < -MOVE_STEP) ? -23'sd2097152 : residual_ring[1] - MOVE_STEP;
+    end else begin
+      residual_moved = (residual_ring[1] > MOVE_STEP) ? 23'sd2097152 : residual_ring[1] + MOVE_STEP;
+    end
+  end
+
   // P11 rings. The residual goes into the entry after the head rather than the tail,
   // because its track is accepted again two samples later and P1 reads it then.
   always_ff @(posedge gated_clk) begin
@@ -247,7 +281,7 @@ module gtr_tile_loop (
       end
       integrator_ring[3] <= integrator_next;
       saved_ring[3] <= saved_next;
-      residual_ring[0] <= residual_ring[1];
+      residual_ring[0] <= move_pending ? residual_moved : residual_ring[1];
       residual_ring[1] <= residual_next;
       residual_ring[2] <= residual_ring[3];
       residual_ring[3] <= residual_ring[0];

@@ -47,12 +47,14 @@ module gtr_top_config_port (
       request <= 1'b0;
       cfg_ack <= 1'b0;
     end else begin
+      // The request falls whenever cfg_req is low, so one that powered up set is gone at the
+      // first edge, well before the core's hold-off ends, even if cfg_rst_n comes late.
       if (accept) begin
         request <= 1'b1;
-      end else if (cfg_ack && !cfg_req) begin
+      end else if (!cfg_req) begin
         request <= 1'b0;
       end
-      cfg_ack <= acknowledge_seen && (request || cfg_ack);
+      cfg_ack <= acknowledge_seen && ((request && cfg_req) || cfg_ack);
     end
   end
 

@@ -86,20 +86,9 @@ run formal make formal &
     --early build/gtr_top/1_synth.v -j "$early_cores"
 } &
 
-# Release 1.1: the patched copy of the sources, its lock study and the function checks of its tile,
-# whose mutants are drawn over the patched RTL
-eco1_cores=${ECO1_CORES:-2}
-{
-  run eco1_src make eco1-src
-  run_after eco1_src eco1_study make eco1-study &
-  run_after eco1_src function_tile_eco1 signoff_run function_tile_eco1 signoff/gtr_tile_eco1.toml \
-    --only $function_checks -j "$eco1_cores"
-  wait
-} &
-
 # Results in a fixed order, each as soon as it is known
 first_steps="model_check generated function_top function_tile fourstate formal tile_flow floorplan_check
-  floorplan_check_fails early_tile top_synth early_top eco1_src eco1_study function_tile_eco1"
+  floorplan_check_fails early_tile top_synth early_top"
 {
   for name in $first_steps; do
     while [ ! -f "$log/$name.status" ]; do

@@ -6,6 +6,9 @@ module gtr_tb;
   localparam int WORD_DEPTH = 2048;
   localparam int ACCEPT_DEPTH = 2048;
   localparam int CONFIG_DEPTH = 64;
+  localparam int PAUSE_DEPTH = 16;
+  localparam int WATCH_DEPTH = 16;
+  localparam int STATUS_DEPTH = 4096;
   localparam int STEP_LIMIT = 1 << 21;
   localparam real CFG_PERIOD_NS = 8.0;
 
@@ -217,6 +220,7 @@ module gtr_tb;
   end
 
   // case data
+  string cases_folder = "tests/cases";
   logic [39:0] config_lines [CONFIG_DEPTH];
   logic [135:0] stimulus [STIMULUS_DEPTH];
   logic [63:0] expected_words [STREAMS * WORD_DEPTH];
@@ -227,6 +231,18 @@ module gtr_tb;
   int config_count = 0;
   int expected_count [STREAMS] = '{default: 0};
   int frozen_count [STREAMS] = '{default: 0};
+
+  // optional case files: setting writes in pauses {cycle, addr, data}, cycles of WEIGHT_ZERO reads,
+  // WEIGHT_ZERO from a cycle on {cycle, value}, and the cycle of a core reset in mid-detection
+  logic [71:0] pause_lines [PAUSE_DEPTH];
+  logic [31:0] watch_lines [WATCH_DEPTH];
+  logic [63:0] status_lines [STATUS_DEPTH];
+  logic [31:0] interrupt_lines [2];
+  int pause_count = 0;
+  int watch_count = 0;
+  int status_count = 0;
+  int interrupt_cycle = -1;
+  int interrupt_word = -1;
 
   // acceptance seen from the ports
   int expected_track [STREAMS] = '{default: 0};
@@ -252,7 +268,14 @@ module gtr_tb;
   int continued_transfers [STREAMS] = '{default: 0};
   logic [7:0] last_transfer = '0;
 
+  // The stimulus count stands still while a case pauses the run.
+  bit pause_requested = 1'b0;
+  int paused_at = 0;
+
   function automatic int stimulus_now();
+    if (pause_requested) begin
+      return paused_at;
+    end
     return int'(core_cycle - stimulus_base);
   endfunction
 
@@ -638,7 +661,7 @@ module gtr_tb;
   // case files
   task automatic load_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_folder, "/", name, "/"};
     if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "stim.hex"}) || !file_exists({folder, "config.hex"})) begin
       abort({"case files are missing in ", folder});
     end
@@ -668,12 +691,59 @@ module gtr_tb;
         $readmemh($sformatf("%sexpect%0d.hex", folder, i), expected_words, i * WORD_DEPTH);
       end
     end
+    load_extras(folder);
+  endtask
+
+  // Each list ends at the first entry left at all ones, which no file holds.
+  task automatic load_extras(input string folder);
+    pause_count = 0;
+    watch_count = 0;
+    status_count = 0;
+    interrupt_cycle = -1;
+    interrupt_word = -1;
+    for (int n = 0; n < PAUSE_DEPTH; n++) begin
+      pause_lines[n] = '1;
+    end
+    for (int n = 0; n < WATCH_DEPTH; n++) begin
+      watch_lines[n] = '1;
+    end
+    for (int n = 0; n < STATUS_DEPTH; n++) begin
+      status_lines[n] = '1;
+    end
+    if (file_exists({folder, "pauses.hex"})) begin
+      $readmemh({folder, "pauses.hex"}, pause_lines);
+    end
+    if (file_exists({folder, "watch.hex"})) begin
+      $readmemh({folder, "watch.hex"}, watch_lines);
+    end
+    if (file_exists({folder, "weight_zero.hex"})) begin
+      $readmemh({folder, "weight_zero.hex"}, status_lines);
+    end
+    if (file_exists({folder, "interrupt.hex"})) begin
+      interrupt_lines[0] = '1;
+      interrupt_lines[1] = '1;
+      $readmemh({folder, "interrupt.hex"}, interrupt_lines);
+      interrupt_cycle = int'(interrupt_lines[0]);
+      interrupt_word = int'(interrupt_lines[1]);
+    end
+    while (pause_count < PAUSE_DEPTH && pause_lines[pause_count] != '1) begin
+      pause_count++;
+    end
+    while (watch_count < WATCH_DEPTH && watch_lines[watch_count] != '1) begin
+      watch_count++;
+    end
+    while (status_count < STATUS_DEPTH && status_lines[status_count] != '1) begin
+      status_count++;
+    end
+    if (status_count == STATUS_DEPTH || pause_count == PAUSE_DEPTH || watch_count == WATCH_DEPTH) begin
+      abort({folder, ": a list of pauses, reads or WEIGHT_ZERO values is too long for the bench"});
+    end
   endtask
 
   task automatic load_frozen(input string name);
     string file;
     for (int i = 0; i < STREAMS; i++) begin
-      file = $sformatf("tests/cases/%s/expect_frozen%0d.hex", name, i);
+      file = $sformatf("%s/%s/expect_frozen%0d.hex", cases_folder, name, i);
       if (!file_exists(file)) begin
         abort({file, " is missing"});
       end
@@ -719,6 +789,45 @@ module gtr_tb;
     end while (!rst_n || edges_high < 2 || (edges_high - 2) % 4 != 0);
   endtask
 
+  // register port sharing between the polls and the pauses of a case
+  bit port_busy = 1'b0;
+  int pause_next = 0;
+  int pauses_made = 0;
+
+  // Stops the run in a gap of the stimulus, writes the settings that the case gives for this cycle and
+  // starts again. The stimulus then goes on in the same phase of the frame strobe, and the cycles of the
+  // pause are taken out of the stimulus count, so the model sees only the gap that the case holds. The
+  // global loop reloads FREQ_INIT while stopped, so a case pauses only while no track has a phase error.
+  task automatic pause_run(input int cycle);
+    longint stopped;
+    logic [31:0] value;
+    int tries;
+    stopped = core_cycle;
+    paused_at = stimulus_now();
+    pause_requested = 1'b1;
+    wait (!port_busy);
+    register_write(ADDRESS_CTRL, 32'h0);
+    tries = 0;
+    do begin
+      register_read(ADDRESS_STATUS, value);
+      tries++;
+      if (tries > 20) begin
+        abort("STATUS.running does not fall with the run bit");
+      end
+    end while (value[0]);
+    while (pause_next < pause_count && int'(pause_lines[pause_next][71:40]) == cycle) begin
+      register_write(pause_lines[pause_next][39:32], pause_lines[pause_next][31:0]);
+      pause_next++;
+    end
+    start_running();
+    do begin
+      @(posedge clk);
+    end while ((core_cycle - stopped) % 4 != 0);
+    stimulus_base += core_cycle - stopped;
+    pauses_made++;
+    pause_requested = 1'b0;
+  endtask
+
   // Drives the case from cycle 0, or its first cycles only, then drains.
   task automatic drive_stimulus(input int cycles, input int drain);
     logic [15:0] lane;
@@ -726,11 +835,16 @@ module gtr_tb;
     int track;
     int k;
     length = cycles < stimulus_cycles ? cycles : stimulus_cycles;
+    pause_next = 0;
+    pauses_made = 0;
     wait_frame_start();
     stimulus_base = core_cycle;
     for (int n = 0; n < length + drain; n++) begin
       if (n > 0) begin
         @(posedge clk);
+      end
+      if (n < length && pause_next < pause_count && n == int'(pause_lines[pause_next][71:40])) begin
+        pause_run(n);
       end
       if (n < length) begin
         det_ready_drive <= stimulus[n][135:128];
@@ -779,15 +893,73 @@ module gtr_tb;
   bit single_live_track_seen = 1'b0;
   int track_error_low_last = -1;
   int track_error_high_first = -1;
+  int weight_zero_checked = 0;
+  int watches_made = 0;
+
+  // WEIGHT_ZERO read in a transfer must be a value that the model's register holds between 16 cycles
+  // before the port takes the request and the acknowledge, bit by bit.
+  function automatic void check_weight_zero(input logic [31:0] value, input longint first, input longint last);
+    logic [31:0] ones;
+    logic [31:0] zeros;
+    logic [31:0] wrong;
+    longint held_from;
+    longint held_until;
+    ones = '0;
+    zeros = '0;
+    for (int n = 0; n < status_count; n++) begin
+      held_from = longint'(status_lines[n][63:32]);
+      held_until = n + 1 < status_count ? longint'(status_lines[n + 1][63:32]) : last + 1;
+      if (held_from <= last && held_until > first) begin
+        ones |= status_lines[n][31:0];
+        zeros |= ~status_lines[n][31:0];
+      end
+    end
+    wrong = (value & ~ones) | (~value & ~zeros);
+    weight_zero_checked++;
+    if (wrong != '0) begin
+      fail($sformatf("WEIGHT_ZERO reads %h between stimulus cycles %0d and %0d; bits %h differ from the model", value,
+                     first + 16, last, wrong));
+    end
+  endfunction
+
+  task automatic read_weight_zero(output logic [31:0] value);
+    bit acknowledged;
+    register_transfer(1'b0, ADDRESS_WEIGHT_ZERO, '0, value, acknowledged);
+    weight_zero_cleared |= weight_zero_set & ~value;
+    weight_zero_set |= value;
+    if (status_count > 0 && acknowledged) begin
+      check_weight_zero(value, request_cycle - stimulus_base - 16, core_cycle - stimulus_base);
+    end
+  endtask
 
   task automatic poll_registers();
     logic [31:0] value;
     bit acknowledged;
     int started;
     int which;
+    int watch_next;
     which = 0;
+    watch_next = 0;
     while (poll_active) begin
       @(posedge cfg_clk);
+      if (pause_requested || stimulus_base == 0) begin
+        continue;
+      end
+
+      // reads that the case places, with the port kept free before them
+      if (watch_next < watch_count && stimulus_now() >= int'(watch_lines[watch_next])) begin
+        port_busy = 1'b1;
+        read_weight_zero(value);
+        port_busy = 1'b0;
+        watch_next++;
+        watches_made++;
+        continue;
+      end
+      if (watch_next < watch_count && int'(watch_lines[watch_next]) - stimulus_now() < 160) begin
+        continue;
+      end
+
+      port_busy = 1'b1;
       which = (which + 1) % 3;
       started = stimulus_now();
       if (which == 0 && poll_frequency) begin
@@ -803,9 +975,7 @@ module gtr_tb;
         polls++;
       end
       if (which == 1 && poll_weights) begin
-        register_transfer(1'b0, ADDRESS_WEIGHT_ZERO, '0, value, acknowledged);
-        weight_zero_cleared |= weight_zero_set & ~value;
-        weight_zero_set |= value;
+        read_weight_zero(value);
         if (value == '1) begin
           all_weights_zero_seen = 1'b1;
         end else if (all_weights_zero_seen && $countones(value) == 31) begin
@@ -826,6 +996,7 @@ module gtr_tb;
         end
         polls++;
       end
+      port_busy = 1'b0;
     end
   endtask
 
@@ -839,27 +1010,36 @@ module gtr_tb;
     single_live_track_seen = 1'b0;
     track_error_low_last = -1;
     track_error_high_first = -1;
+    weight_zero_checked = 0;
+    watches_made = 0;
   endtask
 
   // one case against the model
   task automatic run_case(input string name);
-    logic [31:0] value;
     load_case(name);
     if (name == "latency") begin
       load_frozen(name);
     end
     arm_watchdog(longint'(stimulus_cycles + drain_cycles) + 40000);
     full_reset();
+    run_loaded_case(name);
+  endtask
+
+  // The case is loaded and the block is reset; every setting is at its default.
+  task automatic run_loaded_case(input string name);
+    logic [31:0] value;
     write_case_config();
     start_running();
 
     clear_received();
     reset_polls();
-    poll_frequency = name != "dropout" && name != "weights" && name != "defect" && name != "track_errors";
+    poll_frequency = name != "dropout" && name != "weights" && name != "defect" && name != "track_errors"
+                     && name.substr(0, 9) != "false_lock";
     poll_weights = name != "saturation" && name != "track_errors";
     poll_status = name != "saturation" && name != "dropout" && name != "weights" && name != "defect";
     compare_words = 1'b1;
     poll_active = 1'b1;
+    stimulus_base = 0;
     fork
       begin
         drive_stimulus(stimulus_cycles, drain_cycles);
@@ -870,6 +1050,14 @@ module gtr_tb;
     compare_words = 1'b0;
     $display("case %s: %0d stimulus and %0d drain cycles, %0d register polls, %0d discarded samples",
              name, stimulus_cycles, drain_cycles, polls, discarded_count);
+    if (pause_count > 0 || watch_count > 0 || status_count > 0) begin
+      $display("case %s: %0d of %0d pauses, %0d of %0d placed reads, %0d reads of WEIGHT_ZERO checked",
+               name, pauses_made, pause_count, watches_made, watch_count, weight_zero_checked);
+    end
+    if (pauses_made != pause_count || watches_made != watch_count) begin
+      fail($sformatf("case %s: %0d of %0d pauses and %0d of %0d placed reads of WEIGHT_ZERO were made", name,
+                     pauses_made, pause_count, watches_made, watch_count));
+    end
 
     // word counts and final registers
     for (int i = 0; i < STREAMS; i++) begin
@@ -931,8 +1119,97 @@ module gtr_tb;
       end
       "track_errors": check_track_errors(status);
       "latency": check_latency();
+      "false_lock", "false_lock_edges", "false_lock_coast", "false_lock_band", "false_lock_states", "false_lock_fast",
+      "false_lock_slow", "false_lock_loop": check_false_lock(name);
       default: ;
     endcase
+  endtask
+
+  // Every bit that the model sets in WEIGHT_ZERO and clears by the end has been read set and then clear.
+  task automatic check_false_lock(input string name);
+    logic [31:0] expected;
+    expected = '0;
+    for (int n = 0; n < status_count; n++) begin
+      expected |= status_lines[n][31:0];
+    end
+    expected &= ~meta[20];
+    if (weight_zero_checked < 10) begin
+      fail($sformatf("case %s: only %0d reads of WEIGHT_ZERO were checked against the model", name,
+                     weight_zero_checked));
+    end
+    if (name == "false_lock" && (weight_zero_cleared & 32'h2) == '0) begin
+      fail("track 1 was not read with zero weight and then with weight again");
+    end
+    if (name == "false_lock_edges" && (weight_zero_set & 32'h1111_1111) != 32'h1111_1111) begin
+      fail($sformatf("track 0 of every tile was not read with zero weight while its indicator was set (%h)",
+                     weight_zero_set));
+    end
+    if (name == "false_lock_band" && ((weight_zero_cleared & 32'h0000_0040) == '0 ||
+                                      (weight_zero_set & 32'h1000_0000) == '0)) begin
+      fail($sformatf("track 6 was not read with zero weight and then with weight, or track 28 not with zero weight (%h, %h)",
+                     weight_zero_set, weight_zero_cleared));
+    end
+    if (name == "false_lock_states" && ((weight_zero_cleared & 32'h2) == '0 || (weight_zero_set & 32'h8) == '0)) begin
+      fail($sformatf("track 1 was not read with zero weight and then with weight, or track 3 not with zero weight (%h, %h)",
+                     weight_zero_set, weight_zero_cleared));
+    end
+    if ((name == "false_lock_fast" || name == "false_lock_slow") && weight_zero_cleared == '0) begin
+      fail("no track was read with zero weight while MOVED and then with weight again");
+    end
+    $display("case %s: WEIGHT_ZERO bits read set and then clear %h; the model sets and clears %h", name,
+             weight_zero_cleared, expected);
+  endtask
+
+  // A core reset alone in mid-detection: the reset falls in the move back of track 0 of tile 0, with track 1
+  // MOVED at a negative count, track 2 ARMED at a count over 100 and track 3 MOVED with its indicator set.
+  // The words before the reset are compared with the model, and must reach the first word that shows a
+  // move, so the block was in that state. A read of WEIGHT_ZERO goes in the first cycle after the reset. The
+  // case is then run again from its start, without another reset, so that a state, count, indicator or
+  // move kept through the reset changes its words or WEIGHT_ZERO.
+  task automatic run_false_lock_reset();
+    logic [31:0] value;
+    bit acknowledged;
+    load_case("false_lock_states");
+    if (interrupt_cycle < 0 || interrupt_word < 0) begin
+      abort("false_lock_states has no cycle for the core reset");
+    end
+    arm_watchdog(longint'(stimulus_cycles + drain_cycles) + 60000);
+    full_reset();
+    write_case_config();
+    start_running();
+    clear_received();
+    reset_polls();
+    compare_words = 1'b1;
+    stimulus_base = 0;
+    fork
+      drive_stimulus(interrupt_cycle + 40, 0);
+      begin
+        wait_stimulus_cycle(interrupt_cycle - 100);
+        port_busy = 1'b1;
+        read_weight_zero(value);
+        port_busy = 1'b0;
+        wait_stimulus_cycle(interrupt_cycle);
+        core_reset(8);
+        register_transfer(1'b0, ADDRESS_WEIGHT_ZERO, '0, value, acknowledged);
+        if (!acknowledged || value !== 32'h0) begin
+          fail($sformatf("first access after a core reset in mid-detection: WEIGHT_ZERO reads %h", value));
+        end
+      end
+    join
+    compare_words = 1'b0;
+    for (int i = 0; i < STREAMS; i++) begin
+      if (received_count[i] <= interrupt_word) begin
+        fail($sformatf("stream %0d gave %0d words before the core reset; word %0d is the first to show a move", i,
+                       received_count[i], interrupt_word));
+      end
+    end
+    $display("false_lock_reset: %0d words on stream 0 compared with the model before the core reset",
+             received_count[0]);
+    check_defaults("after a core reset in mid-detection");
+    $display("false_lock_reset: core reset at stimulus cycle %0d of false_lock_states: done", interrupt_cycle);
+    current_test = "false_lock_reset: false_lock_states after the reset";
+    run_loaded_case("false_lock_states");
+    current_test = "false_lock_reset";
   endtask
 
   // Sends samples of the four tracks in turn from track 0, the same on every stream.
@@ -2240,6 +2517,7 @@ module gtr_tb;
     int start;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+    void'($value$plusargs("cases=%s", cases_folder));
     if (!$value$plusargs("test=%s", tests)) begin
       abort("no +test=NAME given");
     end
@@ -2260,6 +2538,7 @@ module gtr_tb;
           "resets": run_resets();
           "handshake_resets": run_handshake_resets();
           "registers": run_registers();
+          "false_lock_reset": run_false_lock_reset();
           "backpressure": begin
             run_case(name);
             current_test = "handshake";
