@@ -3,9 +3,14 @@ Halling-GTR release 1.1: the functional ECO of the tile
 
 This describes what release 1.1 changes against release 1.0, why, and how the change is put into
 the released layout. The function itself is in the specification's section "False-lock indicator
-(P9, release 1.1)", its review in ``doc/design_review.rst`` (rows F1 to F11 and N1 to N14), its
-tests in ``doc/verification.rst`` ("Release 1.1's bench"), and the run records in
+(P10, release 1.1)", its review in ``doc/design_review.rst`` (rows F1 to F11 and N1 to N14), its
+tests in ``doc/verification.rst`` ("False-lock cases"), and the run records in
 ``runs/eco1-model.rst``, ``runs/eco1-function.rst`` and ``runs/eco1-tile.rst``.
+
+From release 1.2 the indicator is part of the RTL and every level is built from it, so this ECO
+is no longer built. Its patch, scripts and sign-off configurations are kept in
+``eco/release-1.1/`` outside the build and CI, and run at commit f49afa6, where they stand at the
+paths named below.
 
 What changed and why
 --------------------

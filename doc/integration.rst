@@ -256,7 +256,8 @@ Resets and register port
 ------------------------
 
 ``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins, and may be asserted
-and released in any order. Both clocks must run while a reset is low.
+and released in any order. Both clocks must run while a reset is low. ``cfg_clk`` may stop
+while ``cfg_req`` and ``cfg_ack`` are both low.
 
 .. list-table::
    :header-rows: 1

@@ -191,15 +191,21 @@ Reset interaction
        mixed, because they are not reset and load only for a new request.
    * - configuration reset after ``cfg_ack`` rises
      - ``cfg_ack`` and ``cfg_rdata`` clear; the access has happened
-   * - both resets
-     - each side behaves as above; the core takes no request in its first 64 cycles after reset,
-       so a request register that powered up set is cleared before the core can see it; after
-       both resets end, the port is idle within 8 configuration cycles
+   * - ``cfg_req`` falls before ``cfg_ack`` rises (outside the handshake)
+     - as a configuration reset before ``cfg_ack`` rises: ``cfg_ack`` stays low, and the core may
+       or may not perform the access. While the core is in reset it never does.
+   * - both resets, in any order and at any time
+     - each side behaves as above. A request register that powered up set is cleared at the
+       first ``cfg_clk`` edge, because ``cfg_req`` is low, and the core takes no request in its
+       first 64 cycles after reset, so no access is performed and ``cfg_ack`` does not rise. After
+       both resets every register holds its default, and the port is idle within 8 configuration
+       cycles of the later one's end.
 
 Register map
 ------------
 
-Addresses are word addresses. An address that is not listed reads 0 and ignores writes.
+Addresses are word addresses. An address that is not listed reads 0 and ignores writes. Bits
+outside a register's fields read 0 and ignore writes, so FREQ_INIT is not sign-extended.
 Writes to read-only registers are ignored. A *setting* can be written only while the run bit is
 clear: a write to a setting while running is acknowledged, changes nothing, and sets
 ``write_error``.

@@ -81,7 +81,10 @@ track-error status for one cycle. A source that is out of rotation is therefore 
 within three samples. While the run bit is clear no sample is accepted and the expected track
 keeps its value, so a stream that restarts at track 0 is re-aligned by the same rule. Samples
 that wait in the pipeline while the run bit is clear are finished with the settings that hold
-when they move on.
+when they move on, apart from TRACK_ENABLE, which acts on a sample when it is accepted. Each
+setting acts on a sample at one edge only: ``L`` at the slicer (into P7), ``A`` at the average
+update (into P9), and ``WS``, ``THRESHOLD``, ``L`` of the band floor, the coast lengths and the
+track loop's shifts at the edge into P10.
 
 The sample pipeline advances only in a cycle that accepts a sample, so a gap in the stream
 holds it. We count pipeline positions in *steps*: a sample is in stage P1 after the edge that
@@ -190,12 +193,14 @@ registered at P7, and ``ph`` and ``e2 = e * e`` at P8.
 Reliability estimator (P9, P10)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A sample is *held* if it is marked as an erasure or its track is disabled. For a sample that is
-not held, the track's average of squared error is updated at P9::
+A sample is *held* if it is marked as an erasure or its track was disabled when it was accepted.
+For a sample that is not held, the track's average of squared error is updated at P9::
 
     avg = avg + ((e2 - avg) >>> A)           A: the averaging shift, 0 to 15
 
-A held sample leaves ``avg`` unchanged. The weight of the sample is computed at P10 from the
+The whole update is formed at the edge into P9 with the value of ``A`` at that edge, so a
+sample that waits in P8 while ``A`` is changed is averaged with the new ``A`` alone. A held sample
+leaves ``avg`` unchanged. The weight of the sample is computed at P10 from the
 updated average::
 
     wt = 0                                   if held, or avg > THRESHOLD, or (from release 1.1) FL
@@ -203,8 +208,8 @@ updated average::
 
 ``FL`` is the track's false-lock indicator as it stood before the sample (next section).
 
-False-lock indicator (P9, release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+False-lock indicator (P10, release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 has no indicator; this section and the moved residual below are the functional
 change of release 1.1.
@@ -220,9 +225,9 @@ a cold start.
 
 Each track therefore has a false-lock indicator ``FL``, a state ``S`` (ARMED, MOVED or WAITING)
 and a signed 8-bit band count ``c``, which are 0, ARMED and 0 after the core reset, like the
-move in progress below. They use only the updated average ``avg`` of P9 and the existing
-settings ``L`` and ``THRESHOLD``; there is no new port or register in the register map. The band
-is::
+move in progress below. They are updated at the edge that forms ``wt``, from the updated
+average ``avg`` and the settings ``L`` and ``THRESHOLD`` at that edge; there is no new port or
+register in the register map. The band is::
 
     B = (L * L) >> 4                         band floor: an RMS slicer error of L / 4
     in band:  B != 0  and  B < avg <= THRESHOLD
@@ -503,7 +508,8 @@ and stores the words in a 256x64 single-port SRAM used as a FIFO.
 
 Words leave each stream in track order 0, 1, 2, 3 and repeat. The four words of one round
 (one per track) form a *group*. The buffer level counts the words in the SRAM plus a word
-waiting to be written. When the track-0 word of a group is complete:
+waiting to be written, not the track-0 word being decided. When the track-0 word of a group is
+complete:
 
 - if fewer than 4 words are free, the whole group is dropped, its four words are added to the
   stream's drop counter, and a marker is owed;
@@ -546,12 +552,18 @@ see them change under a request that it has accepted. The core's read-data holdi
 and its acknowledge register are not reset either; the acknowledge falls only when the core
 sees the request fall.
 
-After its own reset ends, the core takes no request for 64 core cycles. When both resets start
-together, the core leaves reset well before the configuration side, whose clock is more than
-eight times slower and whose reset passes a synchronizer of its own, has cleared its request
-register. Without the hold-off, a request register that powered up set would be served with
-whatever its unreset address and data hold. The hold-off covers the configuration side's
-synchronizer, its request register and the core's request synchronizer with margin.
+The configuration side's request register falls in every cycle in which ``cfg_req`` is low, and
+``cfg_ack`` rises only while the request register and ``cfg_req`` are both high. A request
+register that powered up set, with unreset address and data behind it, is therefore cleared at
+the first ``cfg_clk`` edge, whatever the state of ``cfg_rst_n``, and the master never sees an
+acknowledge it did not ask for. For a master that follows the handshake this changes nothing,
+because it holds ``cfg_req`` until ``cfg_ack`` rises.
+
+After its own reset ends, the core takes no request for 64 core cycles. ``cfg_clk`` runs while
+``rst_n`` is low, so its first edge, which clears a request register that powered up set, comes
+long before the hold-off ends, and the configuration reset may come at any time after that. The
+hold-off covers one configuration cycle, the configuration side's request register and the
+core's request synchronizer with margin.
 
 Clocks, resets and modes
 ------------------------

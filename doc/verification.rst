@@ -133,12 +133,12 @@ one that holds its read pointer when a transfer empties it failed the handshake 
 in the first cycle after it, so a buffer that ignores ready in that cycle alone cannot be told
 apart.
 
-Release 1.1's bench
--------------------
+False-lock cases
+----------------
 
-Release 1.1's bench is release 1.0's with ``eco/eco1.patch`` applied (``make eco1-src``). It
-reads its cases from the patched copy (``+cases=build/eco1/src/tests/cases``), whose generator
-adds the false-lock cases below to existing runs, so there are still twelve runs. The generator
+The false-lock indicator (release 1.1 on) has the cases below, added to existing runs, so there
+are still twelve runs. In release 1.1 they ran on a patched copy of the sources; from release 1.2
+they are part of ``tests/cases`` and ``tb/gtr_tb.sv``. The generator
 checks in the model that each case reaches what it is for, and the bench compares every detector
 word with the model bit for bit and reads WEIGHT_ZERO at placed times (inside stream gaps and
 while tracks are MOVED or WAITING) against the model.
@@ -457,5 +457,8 @@ are excluded in both sign-off configurations, because every tile is built with 1
 input can select them. These four points were among the misses before, so the counts after
 leave them out of both the covered and the total figures.
 
-Not run yet: gate-level simulation of the synthesized and final netlists, and the scan shift
-simulation on the final netlists.
+Gate-level simulation is sign-off's gatesim check, which runs every bench run on the synthesized
+and on the final netlist from three random starts and from all ones. It passed in every sign-off
+run that the README reports (24 of 24 items in signoff-run-2). The scan shift simulation through
+every chain of the final netlists of both levels (``make check-scan``) passed in release runs
+release-1 and release-1.1, whose records give its figures.
