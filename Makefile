@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all tables cases bench early ci signoff views clean own-views own-views-vt
+.PHONY: all tables cases bench powerup early ci signoff views clean own-views own-views-vt
 
 all: views
 
@@ -17,6 +17,9 @@ cases:
 # function checks on the RTL
 bench:
 	$(SIGNOFF) run signoff/gtr_top.toml --only lock,design,bench --out build/signoff/bench_top
+
+powerup:
+	bash tb/powerup.sh
 
 -include flow/flow.mk
 -include flow/handoff.mk
@@ -34,7 +37,7 @@ bench:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 signoff_configs = gtr_tile gtr_top gtr_tile_vt gtr_top_vt
-own_checks = fourstate floorplan scan flat flat_vt vt ir ir_vt
+own_checks = fourstate powerup floorplan scan flat flat_vt vt ir ir_vt
 status_dir = build/signoff/status
 
 views: build/gtr_tile/6_final.gds tile-views $(closed_gtr_top)/6_final.gds
@@ -56,6 +59,9 @@ signoff-%:
 
 own-fourstate:
 	$(call signoff_step,own_fourstate,bash tb/fourstate.sh)
+
+own-powerup:
+	$(call signoff_step,own_powerup,bash tb/powerup.sh)
 
 own-floorplan: build/gtr_tile/6_final.odb $(closed_gtr_top)/6_final.odb
 	$(call signoff_step,own_floorplan,$(MAKE) --no-print-directory tile-check-final && $(MAKE) --no-print-directory top-check-final)

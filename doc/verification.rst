@@ -108,7 +108,9 @@ Bench runs
        mid-traffic and in every cycle of a register-port transfer; defaults and model-exact
        replays after each reset; a core reset while every buffer owes a marker, after a marker
        group on every stream; the ``restart`` case after a reset that interrupts coasting
-       tracks (the ``weights`` case)
+       tracks (the ``weights`` case); a write that the port takes during a core reset and the
+       master withdraws before ``cfg_ack``, with the configuration reset 0 to 300 ns after the
+       core reset ends
    * - ``registers``
      - every register: defaults, read-back, writes while running, read-only and unlisted
        addresses; where a stream stops when the run bit falls; the ``limits`` and
@@ -186,6 +188,18 @@ Every run compares with the model wherever a case is used, and checks the final 
 WEIGHT_ZERO and STATUS values. The four-state run (``tb/fourstate.sh``, Icarus) holds every control
 output of the top known after reset with no valid sample during reset; it fails with the reset
 shortened to zero cycles and with an unknown sample valid.
+
+In every run, from its first configuration reset on, the bench checks that ``cfg_ack`` rises only
+while ``cfg_req`` is high. This includes the first two edges of a configuration reset, which
+the port runs through while its synchronizer catches up. A request register that powers up set
+cannot be reached from the ports, so the ``resets`` run stands in for it with a request that the
+master withdraws during a core reset, and the power-up run (``tb/powerup.sh``, Icarus) gives the
+registers their power-up values directly. It starts the configuration side out of reset with
+its request register set for a write of 1 to CTRL or of 0xFF to TRACK_ENABLE, the core's
+acknowledge low and ``cfg_req`` low throughout. ``rst_n`` is low for the first 8 core cycles,
+and ``cfg_rst_n`` is low for 4 configuration cycles from 0 to 300 ns after ``rst_n`` rises, in
+steps of 10 ns. Each of the 62 cases is a simulation of its own and must read CTRL, STATUS and
+every setting at their defaults, with no rise of ``cfg_ack``. The run takes about 45 s.
 
 Two checks need no model. For the run bit, every track is disabled and ``FREQ_INIT`` is 0, so
 every loop holds at phase 0 and the filter is a pure delay: a track's interpolated sample

@@ -66,6 +66,7 @@ function_checks=lock,design,bench,mutants,coverage
 run function_top signoff_run function_top signoff/gtr_top.toml --only lock,design,bench,coverage -j "$top_cores" &
 run function_tile signoff_run function_tile signoff/gtr_tile.toml --only $function_checks -j "$tile_cores" &
 run fourstate bash tb/fourstate.sh &
+run powerup bash tb/powerup.sh &
 run formal make formal &
 
 # Tile through global placement, then the checks on its database. The two floorplan checks run
@@ -87,7 +88,7 @@ run formal make formal &
 } &
 
 # Results in a fixed order, each as soon as it is known
-first_steps="model_check generated function_top function_tile fourstate formal tile_flow floorplan_check
+first_steps="model_check generated function_top function_tile fourstate powerup formal tile_flow floorplan_check
   floorplan_check_fails early_tile top_synth early_top"
 {
   for name in $first_steps; do

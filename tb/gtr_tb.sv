@@ -400,6 +400,7 @@ module gtr_tb;
   logic last_cfg_req = 1'b0;
   logic [31:0] last_cfg_rdata = '0;
   bit acknowledge_forbidden = 1'b0;
+  int ack_without_request = 0;
 
   // core cycles counted when the port takes the latest request
   longint request_cycle = 0;
@@ -412,8 +413,11 @@ module gtr_tb;
       if (cfg_edges_low >= 3 && (cfg_ack !== 1'b0 || cfg_rdata !== '0)) begin
         fail($sformatf("cfg_ack %b, cfg_rdata %h during a configuration reset", cfg_ack, cfg_rdata));
       end
-      if (cfg_edges_low == 0 && cfg_ack && !last_cfg_ack && !last_cfg_req) begin
-        fail("cfg_ack rose without a request");
+      // Also watched while a configuration reset starts: its synchronizer lets the port run on for
+      // two edges, and cfg_ack may only fall then.
+      if (cfg_ack && !last_cfg_ack && !last_cfg_req) begin
+        ack_without_request++;
+        fail("cfg_ack rose while cfg_req was low");
       end
       if (cfg_edges_low == 0 && cfg_ack && last_cfg_ack && cfg_rdata !== last_cfg_rdata) begin
         fail($sformatf("cfg_rdata changed under cfg_ack: %h then %h", last_cfg_rdata, cfg_rdata));
@@ -1711,6 +1715,7 @@ module gtr_tb;
     $display("resets: configuration resets during traffic: done");
 
     requests_during_resets();
+    withdrawn_requests();
     sweep_transfer_resets();
   endtask
 
@@ -1906,6 +1911,59 @@ module gtr_tb;
     end
     register_expect(ADDRESS_ID, ID_VALUE, '1, "after a request held through a configuration reset");
     $display("resets: requests during resets: done");
+  endtask
+
+  // A write taken by the configuration side while the core is in reset, then withdrawn before any
+  // cfg_ack. The bench cannot set a power-up state, so this stands for a request register that powered
+  // up set. The core reset has the minimum length, and the configuration reset follows at several
+  // delays after rst_n rises, most of them after the core's hold-off has ended.
+  task automatic withdrawn_requests();
+    int delays [5] = '{0, 40, 100, 150, 300};
+    logic [7:0] address;
+    logic [31:0] data;
+    int rises;
+    string where;
+    for (int pass = 0; pass < 2; pass++) begin
+      address = pass == 0 ? ADDRESS_CTRL : ADDRESS_TRACK_ENABLE;
+      data = pass == 0 ? 32'h1 : 32'h0000_00FF;
+      foreach (delays[d]) begin
+        where = $sformatf("a write of %h to %h withdrawn in a core reset, configuration reset %0d ns after it",
+                          data, address, delays[d]);
+        arm_watchdog(20000);
+        full_reset();
+        rises = ack_without_request;
+
+        // The port takes the request at the next cfg_clk edge, about four core cycles into the reset.
+        @(posedge cfg_clk);
+        cfg_req_drive <= 1'b1;
+        cfg_we_drive <= 1'b1;
+        cfg_addr_drive <= address;
+        cfg_wdata_drive <= data;
+        #(CFG_PERIOD_NS - 4.0 * core_period_ns);
+        fork
+          core_reset(8);
+          begin
+            @(posedge cfg_clk);
+            cfg_req_drive <= 1'b0;
+            if (rst_n !== 1'b0 || cfg_ack !== 1'b0) begin
+              abort({where, ": the request was not taken and withdrawn inside the core reset"});
+            end
+          end
+        join
+
+        #(delays[d]);
+        cfg_reset(4);
+        repeat (8) @(posedge cfg_clk);
+        if (cfg_ack !== 1'b0) begin
+          fail({where, ": cfg_ack is high with no request"});
+        end
+        check_defaults(where);
+        if (ack_without_request != rises) begin
+          fail($sformatf("%s: cfg_ack rose %0d times while cfg_req was low", where, ack_without_request - rises));
+        end
+      end
+    end
+    $display("resets: writes withdrawn during a core reset, configuration reset 0 to 300 ns after it: done");
   endtask
 
   // Sweeps a reset across every cfg_clk cycle of a transfer, from two cycles before the request to two
