@@ -151,7 +151,7 @@ build/$(1)/eco/eco.odb: build/$(1)/eco/eco.sum
 	$$(call flow_run_openroad,$(1),eco,eco,$(ROUTE_THREADS))
 build/$(1)/vt/vt.sum: $(closed_$(1))/6_final.odb $(6) flow-force
 	@flow/scripts/hash_inputs.sh $$@ $$< $$($(1)_settings) $(6) flow/scripts/vt_recovery.tcl flow/$(1)/eco.tcl
-build/$(1)/eco/vt_recovery.odb: export VT_INPUT_DIR = $(closed_$(1))
+build/$(1)/eco/vt_recovery.odb: private export VT_INPUT_DIR = $(closed_$(1))
 build/$(1)/eco/vt_recovery.odb: build/$(1)/vt/vt.sum
 	$$(call flow_run_openroad,$(1),vt_recovery,vt_recovery)
 
@@ -192,7 +192,7 @@ $(eval $(call flow_block,gtr_top,$(GTR_TOP_JSON),$(TILE_VIEWS),build/gtr_tile/6_
   $(TILE_VT_VIEWS) build/gtr_tile/vt/6_final.gds))
 
 build/gtr_top/eco/vt_recovery.odb build/gtr_top/vt/6_final.odb build/gtr_top/vt/6_final.def: \
-  export TILE_VIEW_DIR = build/gtr_tile/vt/views
+  private export TILE_VIEW_DIR = build/gtr_tile/vt/views
 
 # The top's second timing round, a hold repair on the first round's routed database
 build/gtr_top/eco2/eco.sum: build/gtr_top/eco/6_final.odb flow-force
@@ -214,7 +214,7 @@ $(TILE_VT_VIEWS) &: build/gtr_tile/vt/9_views.sum
 	$(call flow_run_openroad_corner,gtr_tile,9_views_vt_SS,abstract,SS)
 	$(call flow_run_openroad_corner,gtr_tile,9_views_vt_TT,abstract,TT)
 	$(call flow_run_openroad_corner,gtr_tile,9_views_vt_FF,abstract,FF)
-$(TILE_VT_VIEWS): export ABSTRACT_DIR = build/gtr_tile/vt
+$(TILE_VT_VIEWS): private export ABSTRACT_DIR = build/gtr_tile/vt
 
 # Stage targets
 .PHONY: tile-synth tile-floorplan tile-power tile-scan tile-global tile-place tile-cts tile-groute \
