@@ -68,12 +68,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=gaps,false_lock_band",
+      "+test=gaps,false_lock_band,average_stop",
       "+test=erasures,false_lock_edges",
       "+test=dropout,weights,false_lock",
       "+test=defect,false_lock_coast",
       "+test=saturation,false_lock_fast,false_lock_loop",
-      "+test=slips,false_lock_slow",
+      "+test=slips,false_lock_slow,settings_stop",
       "+test=rounding,track_errors,false_lock_states",
       "+test=backpressure",
       "+test=latency,false_lock_reset",

@@ -207,6 +207,60 @@ step taken as -2^21 would keep it below. Every stream gets the same samples, so 
 must give the same words. This compares tiles with each other, so it finds a fault in one tile
 and not one shared by all eight.
 
+Settings written at a stop
+--------------------------
+
+The pipeline advances only on an accepted sample, so when the streams stop, the last twelve
+samples of each tile wait in P1 to P12. A setting written while the run bit is clear reaches a
+waiting sample at the stage where the setting acts, and a sample accepted at accept ``n`` moves
+into stage Pk at accept ``n + k - 1``. The generator's tile model therefore looks up, for each
+stage, the settings in force at the accept that moves the sample into it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - taken at the edge into
+   * - ``TRACK_ENABLE``
+     - P1 (the accept)
+   * - ``SLICE_LEVEL``, slicer decision and error
+     - P7
+   * - ``RELIABILITY[3:0]`` (``A``), average update
+     - P9
+   * - ``SLICE_LEVEL`` (band floor), ``THRESHOLD``, ``RELIABILITY[7:4]`` (``WS``), ``TRACK_LOOP``
+       and ``COAST``
+     - P10
+
+A stop also loads the global loop with ``FREQ_INIT``, and the model does the same at the pause
+cycle. The streams must be idle for at least eight cycles before a pause, so that the frames of
+the samples before it have reached the loop. Two cases stop the run with samples that are not
+held waiting in the stages concerned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - what it checks
+   * - ``average_stop`` (``gaps,false_lock_band,average_stop``)
+     - tracks 0 and 1 of tile 0 enabled, a clean signal and ``FREQ_INIT`` at the tape offset
+       (0x008312). Four stops write ``RELIABILITY`` 0x56, 0x54, 0x50 and 0x54, each with a sample
+       of track 1 of tile 0 waiting in P8 that must take the new ``A`` at the edge into P9
+   * - ``settings_stop`` (``slips,false_lock_slow,settings_stop``)
+     - ten stops change and restore ``SLICE_LEVEL``, ``THRESHOLD``, ``WS``, ``TRACK_LOOP`` and
+       ``COAST``, on tracks with noise of 8 to 250 and a strong track loop (``TRACK_LOOP`` 0xA4)
+
+The generator checks that the waiting samples are not held, that the average of the sample in
+P8 differs from one formed with ``avg (2^A - 1)`` taken at the edge into P8 and the shift at the
+edge into P9, and that each such average alone changes the words of all eight streams. For
+``settings_stop`` it checks that the words change when any one stop's setting is taken one edge
+earlier or one edge later than where it acts.
+
+The earlier pause cases come out the same with this lookup, because every sample that waits at
+their stops is held, or slices to 0 at both levels, and ``TRACK_ENABLE`` acts at the accept. A
+copy of the RTL with the average update split over P8 and P9 fails ``average_stop``, and copies in
+which one of the other settings is taken at another edge fail ``settings_stop``; the run record
+``runs/r12-function.rst`` lists them.
+
 Mutants
 -------
 

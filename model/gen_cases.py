@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench cases in tests/cases from the reference model."""
 
+import bisect
 import copy
 import os
 import sys
@@ -18,6 +19,10 @@ SCALE = 1 << 24
 SIZE_LIMIT = 4 * 1024 * 1024
 TAPS = 16
 FILTER_DELAY = TAPS // 2 + 1
+
+# A pause comes after at least this many idle cycles on every stream, so that the frames of the samples
+# before it have reached the global loop, which the stop then loads with FREQ_INIT.
+STOP_QUIET = 8
 
 TUNED_TRACK_LOOP = 0xF8
 TUNED_GLOBAL_LOOP = 0x82
@@ -97,28 +102,64 @@ class StateTile(model.Tile):
         return record
 
 
+def accept_cycles(stim, stream):
+    """Cycles in which a tile accepts a sample of its stream."""
+    cycles = []
+    expected = 0
+    for c in range(stim.cycles):
+        if stim.valid[stream][c] and (stim.data[stream][c] >> 10) & 3 == expected:
+            cycles.append(c + model.FEEDER_DELAY)
+            expected = (expected + 1) & 3
+    return cycles
+
+
 class CaseTile(StateTile):
     """The model's tile with the setting writes of the case's pauses and a record of its weight-zero status.
 
-    A pause stops the run in a gap of every stream, so the writes apply between two accepted samples.
+    A pause stops the run in a gap of every stream, between two accepted samples. The samples that wait in
+    the pipeline take the new settings at each stage that they enter after it, so a stage looks up the
+    settings of the accept that moves the sample into it, from the accept cycles of the stimulus.
     A variant, used only to show that a case's words tell a fault, gives the residual that P1 takes
-    instead of the model's, or None to keep it.
+    instead of the model's, or None to keep it. For the same purpose, shifted takes the writes of a pause
+    for stage Pk at the edge into P(k + edges) instead, as {(pause cycle, k): edges}.
     """
 
     schedule = ()
+    stimulus = None
     variant = None
+    shifted = {}
 
     def __init__(self, index, settings, taps=16, trace=None):
         super().__init__(index, copy.copy(settings), taps, trace)
-        self.pending = sorted(self.schedule)
+        accepts = accept_cycles(self.stimulus, index) if self.schedule else []
+        self.versions = [self.settings]
+        self.boundaries = []
+        self.stops = []
+        for cycle, address, value in sorted(self.schedule, key=lambda write: write[0]):
+            if not self.stops or self.stops[-1] != cycle:
+                self.versions.append(copy.copy(self.versions[-1]))
+                self.boundaries.append(bisect.bisect_left(accepts, cycle))
+                self.stops.append(cycle)
+            self.versions[-1].write(address, value)
+        self.stage_boundaries = {}
         self.recorded = list(self.weight_zero)
         self.status = []
 
+    def stage_settings(self, stage):
+        boundaries = self.stage_boundaries.get(stage)
+        if boundaries is None:
+            boundaries = [boundary - self.shifted.get((cycle, stage), 0)
+                          for cycle, boundary in zip(self.stops, self.boundaries)]
+            self.stage_boundaries[stage] = boundaries
+        return self.versions[bisect.bisect_right(boundaries, self.accepts + stage - 1)]
+
+    def stop_between(self, stage, following):
+        """The pause that falls between the sample's moves into two stages, or None."""
+        first = bisect.bisect_right(self.boundaries, self.accepts + stage - 1)
+        second = bisect.bisect_right(self.boundaries, self.accepts + following - 1)
+        return self.stops[first] if second == first + 1 else None
+
     def cycle(self, cycle, valid, data, freq, strobe):
-        while self.pending and self.pending[0][0] <= cycle:
-            _, address, value = self.pending.pop(0)
-            self.settings.write(address, value)
-            self.enable = [(self.settings.enable >> (4 * self.index + k)) & 1 for k in range(model.TRACKS)]
         ipo = super().cycle(cycle, valid, data, freq, strobe)
         if self.weight_zero != self.recorded:
             self.recorded = list(self.weight_zero)
@@ -126,6 +167,8 @@ class CaseTile(StateTile):
         return ipo
 
     def process(self, cycle, t, x, erasure, freq):
+        self.settings = self.stage_settings(1)
+        self.enable = [(self.settings.enable >> (4 * self.index + k)) & 1 for k in range(model.TRACKS)]
         track = self.tracks[t]
         state = track.state
         record = super().process(cycle, t, x, erasure, freq)
@@ -135,6 +178,22 @@ class CaseTile(StateTile):
             if residual is not None:
                 track.residuals[2] = residual
         return record
+
+
+class SplitAverageTile(CaseTile):
+    """The average update formed over two edges, avg (2^A - 1) at the edge into P8 and the shift at the edge
+    into P9, for the sample that waits in P8 at the stops in split. Used only to show that a case's words
+    tell it.
+    """
+
+    split = ()
+
+    def average(self, avg, e2):
+        stop = self.stop_between(8, 9)
+        if stop not in self.split:
+            return super().average(avg, e2)
+        scaled = (avg << self.stage_settings(8).avg_shift) - avg
+        return ((scaled + e2) >> self.stage_settings(9).avg_shift) & ((1 << 22) - 1)
 
 
 def dropped(selected):
@@ -153,14 +212,22 @@ def reversed_move(tile, t, entry, state):
     return min(residual + model.MOVE_STEP, model.BOUND)
 
 
-def run(case, drain, variant=None, **options):
+def run(case, drain, variant=None, tile=CaseTile, shifted=None, **options):
+    tile_settings = (model.TRACK_ENABLE, model.SLICE_LEVEL, model.TRACK_LOOP, model.RELIABILITY, model.THRESHOLD,
+                     model.COAST_REG)
+    stops = sorted({cycle for cycle, _, _ in case.pauses})
     for _, address, _ in case.pauses:
-        if address not in (model.TRACK_ENABLE, model.SLICE_LEVEL, model.THRESHOLD):
+        if address not in tile_settings:
             raise AssertionError(f"{case.name}: a pause may only write tile settings")
-    attributes = {"schedule": tuple(case.pauses), "variant": staticmethod(variant) if variant else None}
-    tile_class = type("CaseTile", (CaseTile,), attributes)
+    for cycle in stops:
+        if any(case.stim.valid[i][c] for i in range(model.TILES) for c in range(max(0, cycle - STOP_QUIET), cycle)):
+            raise AssertionError(f"{case.name}: a stream is not idle for {STOP_QUIET} cycles before the pause at "
+                                 f"{cycle}")
+    attributes = {"schedule": tuple(case.pauses), "stimulus": case.stim,
+                  "variant": staticmethod(variant) if variant else None, "shifted": shifted or {}}
+    tile_class = type("CaseTile", (tile,), attributes)
     return model.simulate(case.settings, case.stim, drain, taps=TAPS, trace_tiles=set(range(model.TILES)),
-                          tile_class=tile_class, **options)
+                          tile_class=tile_class, stops=stops, **options)
 
 
 def status_timeline(result):
@@ -2112,6 +2179,105 @@ def edge_stream(samples, gaps):
     return cycles, valid, middle
 
 
+def stop_case(name, seed, samples, epsilon, writes, plan, last_track, noise):
+    """A case on a tape at offset epsilon whose streams idle for 24 cycles after sample S of track last_track
+    for every (S, address, data) of plan, with the run stopped in the middle of the gap to write the setting.
+    """
+    gaps = {4 * sample + last_track + 1: EDGE_PAUSE_GAP for sample, _, _ in plan}
+    cycles, valid, middle = edge_stream(samples, gaps)
+    case = Case(name, cycles, writes + [(model.FREQ_INIT, freq_word(epsilon))], seed)
+    tracks = case.tracks(samples, epsilon)
+    for number, track in enumerate(tracks):
+        track.noise[:] = noise[number]
+    case.fill_all([track.adc() for track in tracks], valid=[valid] * model.TILES)
+    case.pauses = [(middle[sample], address, data) for sample, address, data in plan]
+    return case
+
+
+def waiting(case, result, cycle, stage):
+    """The trace entries of every tile for the sample that waits in stage Pk at a pause."""
+    return [result.traces[i][bisect.bisect_left(accept_cycles(case.stim, i), cycle) - stage]
+            for i in range(model.TILES)]
+
+
+def streams_differ(case, drain, result, **options):
+    """How many streams carry other words when the case runs with the given options."""
+    other = run(case, drain, **options)
+    return sum(1 for i in range(model.TILES) if other.words[i] != result.words[i])
+
+
+def case_average_stop():
+    """Stops that change the averaging shift A while a sample that updates an average waits in P8.
+
+    Tracks 0 and 1 of tile 0 are the only enabled tracks, on a clean signal with FREQ_INIT at the tape
+    offset. The streams stop after a sample of track 0 about every 1,000 cycles, so the sample of track 1
+    waits in P8 and must take the new A at the edge into P9. An update formed over two edges, with the
+    old A at P8, changes the weight of track 1 and through the global loop the words of every stream.
+    """
+    shifts = [0x56, 0x54, 0x50, 0x54]
+    plan = [(250 * (n + 1), model.RELIABILITY, value) for n, value in enumerate(shifts)]
+    case = stop_case("average_stop", 126, 1250, 0.002, [(model.TRACK_ENABLE, 0x3)], plan, 0, [0.0] * 32)
+    drain, result = settle(case)
+
+    old = case.settings.avg_shift
+    for cycle, _, value in case.pauses:
+        new = value & 0xF
+        sample = waiting(case, result, cycle, 8)[0]
+        case.check(sample[FIELD["track"]] == 1 and not sample[FIELD["era"]] and case.settings.enable & 0x2,
+                   f"a sample of enabled track 1 of tile 0 waits in P8 at the stop that writes {value:#x}")
+        previous = entries(result, 1)[sample[FIELD["n"]] - 1][FIELD["avg"]]
+        e2 = sample[FIELD["e"]] ** 2
+        split = (((previous << old) - previous + e2) >> new) & ((1 << 22) - 1)
+        case.check(sample[FIELD["avg"]] == previous + ((e2 - previous) >> new) != split,
+                   f"its average takes A = {new} in one step, {sample[FIELD['avg']]}, where A = {old} at P8 gives "
+                   f"{split}")
+        old = new
+        tile = type("SplitAverageTile", (SplitAverageTile,), {"split": (cycle,)})
+        case.check(streams_differ(case, drain, result, tile=tile) == model.TILES,
+                   f"every stream tells an average formed over two edges at the stop that writes {value:#x}")
+    return case, drain, result
+
+
+def case_settings_stop():
+    """Stops that change every other setting that a waiting sample takes after the stop.
+
+    The slicer takes SLICE_LEVEL at the edge into P7. The band floor from SLICE_LEVEL, THRESHOLD, the
+    weight shift, the track loop shifts and the coast windows act at the edge into P10. Each stop changes
+    one of them and a later stop puts it back, and the words must tell the setting taken one edge
+    earlier or one edge later. The tracks carry noise of 8 to 64, so that averages lie around the band
+    and both sides of a lowered THRESHOLD, and one in five is loud enough to coast and re-acquire in
+    short windows. A strong track loop lets one sample's residual move the track's phase.
+    """
+    track_loop = 0xA4
+    coast = coast_word(16, 16)
+    writes = [(model.TRACK_LOOP, track_loop), (model.GLOBAL_LOOP, TUNED_GLOBAL_LOOP), (model.COAST_REG, coast)]
+    plan = [(120, model.SLICE_LEVEL, 260), (230, model.SLICE_LEVEL, 200),
+            (360, model.THRESHOLD, 600), (480, model.THRESHOLD, 8192),
+            (600, model.RELIABILITY, 0x04), (720, model.RELIABILITY, 0x54),
+            (840, model.TRACK_LOOP, 0x84), (960, model.TRACK_LOOP, track_loop),
+            (1080, model.COAST_REG, coast_word(0, 4)), (1200, model.COAST_REG, coast)]
+    noise = [(8.0, 24.0, 48.0, 64.0, 250.0)[number % 5] for number in range(32)]
+    case = stop_case("settings_stop", 130, 1400, 0.003, writes, plan, 0, noise)
+    drain, result = settle(case)
+
+    stages = {model.SLICE_LEVEL: ("SLICE_LEVEL", (7, 10)), model.THRESHOLD: ("THRESHOLD", (10,)),
+              model.RELIABILITY: ("RELIABILITY", (10,)), model.TRACK_LOOP: ("TRACK_LOOP", (10,)),
+              model.COAST_REG: ("COAST", (10,))}
+    enabled = case.settings.enable
+    for cycle, address, value in case.pauses:
+        name, acting = stages[address]
+        for stage in acting:
+            held = [entry for k in (stage - 1, stage) for entry in waiting(case, result, cycle, k)
+                    if entry[FIELD["era"]] or not enabled >> (4 * entry[FIELD["tile"]] + entry[FIELD["track"]]) & 1]
+            case.check(not held, f"no sample that waits in P{stage - 1} or P{stage} at the stop that writes {name} "
+                       f"{value:#x} is held")
+            for edges in (-1, 1):
+                case.check(streams_differ(case, drain, result, shifted={(cycle, stage): edges}) > 0,
+                           f"the words tell {name} {value:#x} taken at the edge into P{stage + edges} in place of "
+                           f"P{stage}")
+    return case, drain, result
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -2137,6 +2303,8 @@ CASE_BUILDERS = {
     "false_lock_slow": case_false_lock_slow,
     "false_lock_states": case_false_lock_states,
     "false_lock_loop": case_false_lock_loop,
+    "average_stop": case_average_stop,
+    "settings_stop": case_settings_stop,
 }
 
 

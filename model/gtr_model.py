@@ -200,8 +200,19 @@ class Tile:
             self.sum_w += add_w
         return ipo
 
+    def stage_settings(self, stage):
+        """The settings with which the sample in process moves into stage Pk (k = stage).
+
+        A sample moves into Pk at the (k - 1)-th accept after its own. Settings change only while the
+        run bit is clear, so without a stop every stage sees the same ones.
+        """
+        return self.settings
+
+    def average(self, avg, e2):
+        """The P9 update of a track's average by a sample that is not held."""
+        return avg + ((e2 - avg) >> self.stage_settings(9).avg_shift)
+
     def process(self, cycle, t, x, erasure, freq):
-        settings = self.settings
         track = self.tracks[t]
 
         # P1 phase accumulator and window
@@ -243,7 +254,7 @@ class Tile:
             y = -512
 
         # P7, P8 slicer and phase detector
-        level = settings.level
+        level = self.stage_settings(7).level
         threshold = level >> 1
         if y >= threshold:
             a = 1
@@ -260,7 +271,7 @@ class Tile:
         # P9, P10 reliability
         held = erasure or not self.enable[t]
         if not held:
-            track.avg += (e2 - track.avg) >> settings.avg_shift
+            track.avg = self.average(track.avg, e2)
 
         # P9 false-lock indicator. The weight takes the indicator as it stood before this sample.
         # A count of samples whose average lies in the band above (L * L) >> 4 and at or below
@@ -268,9 +279,10 @@ class Tile:
         # FALSE_LOCK_COUNT net samples: later from ARMED, with the indicator set, and back from
         # MOVED, with it clear. MOVED and WAITING return to ARMED after as many net samples
         # outside the band.
+        settings = self.stage_settings(10)
         false_lock = track.false_lock
         if not held:
-            band_floor = (level * level) >> 4
+            band_floor = (settings.level * settings.level) >> 4
             in_band = band_floor != 0 and band_floor < track.avg <= settings.threshold
             if track.avg <= band_floor:
                 track.false_lock = 0
@@ -472,9 +484,14 @@ def normalize(e_total, w_total):
 
 
 def simulate(settings, stim, drain, taps=16, frozen=False, extra_latency=0, capture_delay=1,
-             trace_tiles=None, tile_class=Tile):
-    """Run the stimulus and the drain; return the detector words and the final register values."""
+             trace_tiles=None, tile_class=Tile, stops=()):
+    """Run the stimulus and the drain; return the detector words and the final register values.
+
+    stops gives the cycles at which the run bit is cleared and set again, in a gap of every stream. The
+    global loop then starts again from FREQ_INIT, and the frames still on their way to it are lost.
+    """
     total_cycles = stim.cycles + drain
+    stops = set(stops)
     traces = {}
     tiles = []
     for i in range(TILES):
@@ -498,6 +515,11 @@ def simulate(settings, stim, drain, taps=16, frozen=False, extra_latency=0, capt
     gki = settings.gki
 
     for cycle in range(total_cycles):
+        if cycle in stops:
+            integrator = freq_start
+            freq_centre = freq_start
+            broadcast = deque([freq_start] * len(broadcast))
+            pending.clear()
         tile_freq = broadcast[0]
         strobe = (cycle & 3) == 3
         port_cycle = cycle - FEEDER_DELAY

@@ -797,7 +797,7 @@ module gtr_tb;
   // Stops the run in a gap of the stimulus, writes the settings that the case gives for this cycle and
   // starts again. The stimulus then goes on in the same phase of the frame strobe, and the cycles of the
   // pause are taken out of the stimulus count, so the model sees only the gap that the case holds. The
-  // global loop reloads FREQ_INIT while stopped, so a case pauses only while no track has a phase error.
+  // global loop reloads FREQ_INIT while stopped, and the model does the same at the pause cycle.
   task automatic pause_run(input int cycle);
     longint stopped;
     logic [31:0] value;
