@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all tables cases bench powerup early ci signoff views clean own-views own-views-vt
+.PHONY: all tables cases bench powerup early ci signoff signoff-summary views clean own-views own-views-vt
 
 all: views
 
@@ -100,6 +100,10 @@ own-handoff: build/gtr_tile/vt/6_final.gds build/gtr_top/vt/6_final.gds
 	$(call signoff_step,own_handoff,$(MAKE) --no-print-directory handoff)
 
 signoff: $(foreach config,$(signoff_configs),signoff-$(config)) $(foreach check,$(own_checks),own-$(check)) own-handoff
+	@$(MAKE) --no-print-directory signoff-summary
+
+# The verdict of every step from its status file, also after steps run one by one
+signoff-summary:
 	@failed=0; for name in $(signoff_configs) $(foreach check,$(own_checks),own_$(check)) own_handoff; do \
 	  code=$$(cat $(status_dir)/$$name 2>/dev/null || echo missing); echo "$$name: exit $$code"; \
 	  test "$$code" = 0 || failed=$$((failed + 1)); done; \
