@@ -710,3 +710,9 @@ One change has been made since. The flat timing report showed ``det<i>_ready`` r
 clock-gate enables of the detector output buffers with a few picoseconds of setup slack at SS,
 so the buffer now keeps its two words in place behind a read and a write pointer (see the
 detector streams above). The tile's RTL is unchanged, and so is its frozen outline.
+
+Release 1.2 changes the RTL of both levels, with the frozen outlines kept. It holds release 1.1's
+false-lock indicator, until then an ECO patch, and two mends, each with a test that failed before
+it: the configuration side's request register falls whenever ``cfg_req`` is low (register port
+above), and the average update is formed at P9 with one value of ``A`` (reliability estimator
+above). Both levels are laid out again from this RTL.
