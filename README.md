@@ -138,20 +138,14 @@ only its SIGNOFF PASS counts as signed off.
     make check-own           # scan shift, flat timing, clock levels, Vt mix and IR sum
     make bench               # sign-off's function checks of the RTL
     make cases               # regenerate the test cases from the model
-    make eco1-src            # release 1.1: the patched copy of RTL, model and bench in build/eco1/src
-    make eco1-study          # release 1.1: the patched lock study, with release 1.0's model beside it
-    make eco1-synth          # release 1.1: synthesis of the patched tile (sign-off's files.synth)
-    make tile-eco1 top-eco1  # release 1.1: the ECO tile and the top with it
+    make powerup             # the register port's power-up run (Icarus)
 
-`make signoff` builds the tile, the top with its two timing rounds, both Vt recoveries and
-release 1.1's ECO tile and top, runs the six sign-off configurations (`gtr_tile`, `gtr_top`,
-`gtr_tile_vt`, `gtr_top_vt`, `gtr_tile_eco1`, `gtr_top_eco1`) in `func` and `shift` at SS, TT
-and FF, then the own checks (four-state run, power-up run, floorplan and scan targets, scan shift through every
-chain at both levels, flat timing and clock levels, Vt mix and IR sum, on the base, the recovered
-and the ECO pair) and the hand-off views of release 1.0 (`build/handoff`) and release 1.1
-(`build/handoff_eco1`). The ECO tile's floorplan step fails on its utilization (69.3%), a listed
-miss, so the call ends with one failed step. Each step writes its status to
-`build/signoff/status`, and the target fails at the end if any step failed. In sign-off run
+`make signoff` builds the tile, the top with its two timing rounds and both Vt recoveries, runs
+the four sign-off configurations (`gtr_tile`, `gtr_top`, `gtr_tile_vt`, `gtr_top_vt`) in `func`
+and `shift` at SS, TT and FF, then the own checks (four-state run, power-up run, floorplan and
+scan targets, scan shift through every chain at both levels, flat timing and clock levels, Vt mix
+and IR sum, on the base and the recovered pair) and the hand-off views (`build/handoff`). Each
+step writes its status to `build/signoff/status`, and the target fails at the end if any step failed. In sign-off run
 signoff-run-2 the call took 3 hours 23 minutes (12,200 s) at 8 routing threads, with nothing else
 running; the top's detailed route (41 minutes), its two timing rounds (34 and 29 minutes), the
 scan shift simulations of both levels (60 minutes) and the top's two sign-off runs (28 and 24 minutes,
