@@ -33,7 +33,9 @@ if {[info procs eco_edits] ne ""} {
   repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
 }
 
-# Only new and resized cells move in legalization.
+# Only new and resized cells move in legalization. They keep two sites from every other cell while
+# they are placed, because a new cell that abuts an existing one can leave that cell's pin without
+# an access point for the router (DRT-1231).
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -46,7 +48,10 @@ foreach inst [$block getInsts] {
     lappend touched $inst
   }
 }
+set padded [lmap inst $touched {sta::find_instance [$inst getName]}]
+set_placement_padding -instances $padded -left 2 -right 2
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -74,6 +79,13 @@ dict for {name net} $nets {
 }
 puts "[dict size $nets] nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+# Every other net is detail-routed again from its kept guide as well: an incremental route of the
+# touched nets alone stopped on DRT-1231 at an untouched pin whose access the kept wires blocked.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
