@@ -354,13 +354,25 @@ Releases
        its phase by half a UI. No port, pin, register of the register map or outline changes;
        the tile's new cells stand in free sites of the recovered tile and the top's own cells and
        wires are those of release 1.0's recovered top. The hand-off views are built from the ECO
-       databases (``build/handoff_eco1``); release 1.0's stay buildable (``build/handoff``).
+       databases (``build/handoff_eco1`` at that commit).
        Signed off in release run release-1.1 with all six configurations; the ECO is described
        in ``doc/eco.rst``.
+
+   * - 1.2
+     - 0eed2cd
+     - both levels laid out again from RTL that holds the false-lock indicator and two mends: the
+       register port's request register falls whenever ``cfg_req`` is low, so a request register
+       that powered up set is never served when ``cfg_rst_n`` comes late, and the average update
+       is formed at P9 with one value of ``A``, so a change of RELIABILITY at a stop acts on the
+       waiting samples as specified. Ports, pins, register map and outlines are those of 1.0. The
+       hand-off views are built from the recovered databases (``build/handoff``). Release 1.1's
+       ECO files are kept in ``eco/release-1.1`` and run at commit f49afa6.
 
 Between 1.0 and 1.1 the register SLICE_LEVEL also sets the indicator's band floor and THRESHOLD
 its top, and WEIGHT_ZERO shows a track with the indicator set as zero weight (interface
 description). A tape whose tracks sit near the false lock after a cold start reaches lock sooner.
+From 1.2 a master must still hold ``cfg_req`` until ``cfg_ack`` rises: a request withdrawn
+earlier may or may not be performed, and is never performed while the core is in reset.
 
 Open items
 ----------

@@ -368,6 +368,10 @@ that it finished:
   leaves and the tail is empty. The tail is marked valid only by a capture in the same cycle,
   which loads it again, so the extra value is never read.
 
+The draw takes its numbers from the order of the RTL's expressions, so an RTL change can renumber
+it. With release 1.2's RTL, release 1.0's tile 106 is tile 107 and top 99 is top 100; the mutants
+themselves are unchanged, and so are the detector and filter files that hold them.
+
 Tile 94, tile 106 and top 99 change no output under any reset that the specification allows,
 so no test can kill them, and the prover leaves them. We prove them with ``make formal``
 (``formal/run.sh``). The script writes each mutant as a copy of its RTL file under
