@@ -22,7 +22,20 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Hold from the core clock's input ports is repaired against a port reference 15 ps earlier. The
+# flat check across both levels takes the reference from the mean clock arrival of every
+# register, the tiles' included, and in release 1.2's first layout that sat 7.6 ps earlier at FF
+# than the top's own: det7_ready to det7_valid_reg held +3.1 ps at the top and -4.6 ps flat.
+set port_hold_offset_ps 15
+set core_ports [get_ports {smp* det*_ready}]
+set core_reference [lindex [array get ::clock_arrival::chosen clk,*] 1]
+if {$core_reference eq ""} {
+  error "no port reference of clk from the SDC"
+}
+set_input_delay -clock clk -reference_pin $core_reference -min -$port_hold_offset_ps $core_ports
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
+set_input_delay -clock clk -reference_pin $core_reference -min 0 $core_ports
 
 # Only new and resized cells move in legalization. They keep two sites from every other cell while
 # they are placed, because a new cell that abuts an existing one can leave that cell's pin without
