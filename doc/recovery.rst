@@ -1,8 +1,8 @@
 Halling-GTR Vt recovery
 =======================
 
-Both levels close with most of their cells at LVT (93.5% in the tile, 77.6% at the top in release
-run release-1). The specification asks for at least 32% RVT cells at each level after a leakage
+Both levels close with most of their cells at LVT (91.2% in the tile, 75.0% at the top in
+release 1.2, sign-off run r12-signoff). The specification asks for at least 32% RVT cells at each level after a leakage
 recovery, at most 35% SLVT, no setup or hold violation, and the leakage at TT before and after.
 The recovery is an ECO on the closed database of each level (``build/gtr_tile`` for the tile,
 ``build/gtr_top/eco2`` for the top after its two timing rounds), run by ``make tile-vt`` and
@@ -87,13 +87,14 @@ databases, or a top and the tile views it is timed with, come from different bui
 Tile
 ----
 
-Tile Vt recovery, release run release-1 (commit f41fe11). The recovery took 11 rounds, 10 of
-about 400 cells and one of 308, and swapped 4,305 cells. Three single cells failed and stayed at LVT::
+Tile Vt recovery of release 1.2 (sign-off run r12-signoff). The recovery took 12 rounds, 11 of
+about 400 cells and one of 45, and swapped 4,430 cells. Fifteen single cells failed and stayed at
+LVT::
 
-    round 4: 399 swapped, RVT 16.0%, setup SS 16.7 ps, hold FF 6.5 ps
-    round 11: 308 swapped, RVT 33.0%, setup SS 16.7 ps, hold FF 6.5 ps
-    swapped_cells 4305
-    kept_at_lvt 3
+    round 4: 400 swapped, RVT 16.0%, setup SS 13.7 ps, hold FF 9.0 ps
+    round 12: 45 swapped, RVT 33.0%, setup SS 12.1 ps, hold FF 9.0 ps
+    swapped_cells 4430
+    kept_at_lvt 15
 
 The table is ``make vt-report`` on ``build/gtr_tile`` and ``build/gtr_tile/vt``.
 
@@ -104,50 +105,47 @@ The table is ``make vt-report`` on ``build/gtr_tile`` and ``build/gtr_tile/vt``.
      - before
      - after
    * - logic cells
-     - 15,949
-     - 15,949
+     - 16,666
+     - 16,666
    * - SLVT cells
-     - 83 (0.5%)
-     - 83 (0.5%)
+     - 399 (2.4%)
+     - 399 (2.4%)
    * - LVT cells
-     - 14,907 (93.5%)
-     - 10,602 (66.5%)
+     - 15,197 (91.2%)
+     - 10,767 (64.6%)
    * - RVT cells
-     - 959 (6.0%)
-     - 5,264 (33.0%)
+     - 1,070 (6.4%)
+     - 5,500 (33.0%)
    * - leakage at TT
-     - 0.0189 mW
-     - 0.0137 mW (-27.6%)
+     - 0.0231 mW
+     - 0.0176 mW (-23.6%)
    * - setup WNS at SS
-     - +22.0 ps
-     - +16.7 ps
+     - +18.1 ps
+     - +12.1 ps
    * - hold WNS at SS
-     - +29.4 ps
-     - +29.4 ps
+     - +30.3 ps
+     - +30.2 ps
    * - setup WNS at FF
-     - +331.4 ps
-     - +327.2 ps
+     - +344.9 ps
+     - +340.7 ps
    * - hold WNS at FF
-     - +6.5 ps
-     - +6.5 ps
+     - +9.0 ps
+     - +9.0 ps
 
-Setup at SS gives up 5.4 ps and stays 11.7 ps above the floor, and hold does not move, as expected
-for slower cells off the clock network. The flops account for much of the saving, with the
-sequential group's leakage falling from 7.0 to 3.4 uW in the recovery's own log. The recovery's
-summary, timed with the flow SDC, gives 0.0136 mW after.
+Setup at SS gives up 6.0 ps and stays 7.1 ps above the floor, and hold does not move, as expected
+for slower cells off the clock network.
 
 Top
 ---
 
-Top Vt recovery, release run release-1 (a clean ``make signoff`` from a fresh clone of commit
-f41fe11). The recovery started from the top's closed database (``build/gtr_top/eco2``), read the
-recovered tile's views, and swapped 3,462 cells from LVT to RVT in six rounds; nine single cells
-failed and stayed at LVT::
+Top Vt recovery of release 1.2 (sign-off run r12-signoff). The recovery started from the top's
+closed database (``build/gtr_top/eco2``), read the recovered tile's views, and swapped 2,575 cells
+from LVT to RVT in four rounds; no cell failed::
 
-    round 5: 269 swapped, RVT 33.0%, setup SS 8.0 ps, hold FF 5.5 ps
-    round 6: 1 swapped, RVT 33.0%, setup SS 8.0 ps, hold FF 5.5 ps
-    swapped_cells 3462
-    kept_at_lvt 9
+    round 3: 800 swapped, RVT 32.4%, setup SS 14.4 ps, hold FF 5.2 ps
+    round 4: 175 swapped, RVT 33.0%, setup SS 14.4 ps, hold FF 5.2 ps
+    swapped_cells 2575
+    kept_at_lvt 0
 
 The table is ``make vt-report`` on that run's databases. Figures marked as estimates rest on the
 typical-only SRAM model or on the tile's abstract views.
@@ -159,45 +157,45 @@ typical-only SRAM model or on the tile's abstract views.
      - before
      - after
    * - logic cells (the 16 macros counted)
-     - 28,728
-     - 28,728
+     - 29,934
+     - 29,934
    * - SLVT cells
-     - 400 (1.4%)
-     - 400 (1.4%)
+     - 167 (0.6%)
+     - 167 (0.6%)
    * - LVT cells
-     - 22,293 (77.6%)
-     - 18,831 (65.5%)
+     - 22,447 (75.0%)
+     - 19,872 (66.4%)
    * - RVT cells
-     - 6,019 (21.0%)
-     - 9,481 (33.0%)
+     - 7,304 (24.4%)
+     - 9,879 (33.0%)
    * - leakage at TT, own cells
-     - 0.0374 mW
-     - 0.0328 mW (-12.4%)
+     - 0.0349 mW
+     - 0.0322 mW (-7.8%)
    * - leakage at TT, eight tiles
-     - 0.1512 mW
-     - 0.1095 mW (-27.6%)
+     - 0.1846 mW
+     - 0.1410 mW (-23.6%)
    * - leakage at TT, eight SRAMs (estimate)
      - 1.0312 mW
      - 1.0312 mW
    * - leakage at TT, total (estimate)
-     - 1.2198 mW
-     - 1.1735 mW (-3.8%)
+     - 1.2507 mW
+     - 1.2044 mW (-3.7%)
    * - setup WNS at SS (estimate)
-     - +16.7 ps
-     - +8.1 ps
+     - +23.4 ps
+     - +14.4 ps
    * - hold WNS at SS (estimate)
-     - +12.6 ps
-     - +12.6 ps
+     - +12.1 ps
+     - +12.1 ps
    * - setup WNS at FF (estimate)
-     - +241.2 ps
-     - +241.2 ps
+     - +201.4 ps
+     - +201.4 ps
    * - hold WNS at FF (estimate)
-     - +5.6 ps
-     - +5.5 ps
+     - +5.2 ps
+     - +5.2 ps
 
-The SRAMs' typical-only model gives 128.9 uW each at every corner, 85% of the total before, so
-the whole top saves only 3.8% while its own cells save 12.4% and the tiles 27.6%. The tile's
+The SRAMs' typical-only model gives 128.9 uW each at every corner, 82% of the total before, so
+the whole top saves only 3.7% while its own cells save 7.8% and the tiles 23.6%. The tile's
 views carry no leakage, so the tiles' row is eight times the leakage of the tile database behind
-the views. The recovery at the top spends setup slack down to +8.1 ps at SS, above its floor of
-5 ps; hold is unchanged within 0.1 ps. Sign-off of the recovered top is in the release record
-``runs/release-1.rst``.
+the views. The recovery at the top spends setup slack down to +14.4 ps at SS, above its floor of
+5 ps; hold is unchanged. Sign-off of both recovered levels is in the run record
+``runs/r12-signoff.rst``.
