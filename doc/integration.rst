@@ -359,7 +359,7 @@ Releases
        in ``doc/eco.rst``.
 
    * - 1.2
-     - 0eed2cd
+     - 42eeb1e
      - both levels laid out again from RTL that holds the false-lock indicator and two mends: the
        register port's request register falls whenever ``cfg_req`` is low, so a request register
        that powered up set is never served when ``cfg_rst_n`` comes late, and the average update
@@ -377,12 +377,12 @@ earlier may or may not be performed, and is never performed while the core is in
 Open items
 ----------
 
-Release 1.0 (commit f41fe11) signs off at both levels, base and recovered (release run
-release-1). The items below concern integration, and the README lists the rest.
+Release 1.2 (commit 42eeb1e) is laid out again at both levels from the mended RTL (sign-off run
+r12-signoff). The items below concern integration, and the README lists the rest.
 
-- In release run release-1 every port register of both levels is clocked within 47.05 ps of its
-  level's mean at SS, TT and FF (sign-off ``clocks``), so the port budgets above hold as stated.
+- In sign-off run r12-signoff every port register of both levels is clocked within 47.05 ps of
+  its level's mean at SS, TT and FF (sign-off ``clocks``), so the port budgets above hold as stated.
 - The clock figures above come from earlier runs. The Liberty views of the hand-off carry the
   insertion delay of both clocks at each corner and are the reference.
-- The IR figures above come from commit 49629ee. In release run release-1 the worse rail
-  dropped 0.25% in the tile and 1.18% at the top.
+- The IR figures above come from commit 49629ee. Sign-off run r12-signoff gives the worse rail's
+  drop in its run record.

@@ -4,13 +4,16 @@ Sign-off run r12-signoff: release 1.2's two levels laid out again from the mende
 Release 1.2's RTL (commit 2948cad: release 1.1's false-lock indicator folded in, and the two
 mends of ``runs/r12-function.rst``) was laid out again at both levels with the flow's thread
 counts of every earlier release (``FLOW_THREADS=4 ROUTE_THREADS=8``). This was not one clean
-``make signoff`` call: the build ran as make targets in the checkout while the tests of the two
-mends were written beside it, and the sign-off steps ran as make's step recipes (the same
-commands and status files), some by hand where a make target would have run a finished step
-again. Every database is what ``make`` builds from the release commit, by the content stamps of
-its stages; the tile's stages were stamped again at the later commits without a change, and the
-top's first timing round is the one of commit 0eed2cd. CI of commit 3560ab4 ran beside the flow
-(14 passed, 2,386 s).
+``make signoff`` call from a fresh clone. The build ran as make targets in checkouts of the
+successive commits while the tests of the two mends were written beside it, and each sign-off
+step ran as make's step recipe (the same command and status file), some started by hand where a
+make target would have run a finished step again. The top's sign-off step was started by a small
+driver that was stopped while the step ran, so its status file was written from its verdict
+line. Every database is what ``make`` builds from the release commit 42eeb1e, by the content
+stamps of its stages: the tile's stages were stamped again at the later commits without a
+change, the top's first timing round is that of commit 0eed2cd and its second round that of
+42eeb1e. CI of commit 3560ab4, whose CI steps are those of 42eeb1e, ran beside the flow (14
+passed, 2,386 s, from a fresh clone with an empty ``HOME``).
 
 Tile
 ----
@@ -93,3 +96,71 @@ The round now routes every net again from its kept guide (commit 0eed2cd), as re
 does, which passed that point and ended with 0 violations in 2,848 s; the second round did the
 same in 2,611 s (86 hold buffers, 0 violations). Each round takes about 40 minutes longer than an
 incremental route would.
+
+Flat timing of the first top layout, and the second round's port hold
+----------------------------------------------------------------------
+
+With both rounds routing every net, the top's first layout gave SIGNOFF PASS at its own level
+(``gtr_top``, 29 checks with ``--record``), with hold +3.1 ps at FF from ``det7_ready`` to
+``det7_valid_reg``. The own flat check across both levels failed on the same path::
+
+    func   FF          176.5         0.0      -4.6       -9.2
+    FAIL flat_timing: final databases, extracted parasitics, propagated clocks: hold -4.6 ps in func at FF
+
+Five input-port paths failed (``det7_ready`` -4.6 ps, ``smp6_data[3]`` -2.1 ps, ``smp4_valid``
+-1.3 ps, ``det3_ready`` -0.8 ps, ``smp7_valid`` -0.2 ps), and the recovered pair failed the same
+way. The port budgets count from the mean clock arrival at the registers, which the SDC takes from
+the session: at the top the tiles are macros and only the top's registers count, while the flat
+session also counts the tiles' registers, and its reference sat 7.6 ps earlier at FF (258.1 ps
+against 265.7 ps), so each input path held 7.6 ps less. The top's second timing round (commit
+42eeb1e) now repairs hold from the core clock's input ports against a reference 15 ps earlier,
+which is the difference with margin, and puts the port constraints back before the route. It
+inserted 163 hold buffers where the first layout's round had 86, and the rest of the flow ran
+again from that round. The first layout's databases and sign-off results were set aside.
+
+.. list-table:: Flat timing across both levels, ps (own check)
+   :header-rows: 1
+
+   * - mode, corner
+     - first layout, setup
+     - first layout, hold
+     - release 1.2, setup
+     - release 1.2, hold
+   * - func, SS
+     - +20.4
+     - +11.5
+     - +20.4
+     - +12.1
+   * - func, FF
+     - +176.5
+     - -4.6
+     - +194.8
+     - +2.0
+   * - shift, SS
+     - +773.6
+     - +23.2
+     - +773.7
+     - +22.5
+   * - shift, FF
+     - +859.0
+     - +1.8
+     - +859.0
+     - +2.2
+
+Top sign-off
+------------
+
+The first complete sign-off of the release's top (``--record``) passed every check but one::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail gtr_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL gtr_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The second round's build ran in a checkout made after the tile's sign-off, where make streamed the
+tile's GDS again from the same DEF (its stream rule goes by dates), and the new file differs from
+the judged one in the dates that a GDS header carries (678 bytes; the DEF and database are the
+same files). The tile GDS that the tile's sign-off judged was put back for both tile levels, the
+recovered top's sign-off, already started on the new file, was stopped, and both top
+configurations ran again. Figures of that first complete run: setup +23.4 ps at SS, hold +5.2 ps
+at FF, every port register within 37.5 ps of the mean, IR drop 1.22% (VSS), power 73.3 mW at TT on
+the workload, mutants 30 of 30 and 19 of 20 with the survivor analysis finished.

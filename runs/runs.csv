@@ -49,3 +49,11 @@ eco1-clean,a9295ae,gtr_tile,eco1,10.1,0.0,10.3,0,0,17034,2489,make top-eco1 tile
 eco1-top-1,f49afa6,gtr_top,eco1,8.0,0.0,5.5,0,0,28712,4229,recovered top with the ECO tile's views and GDS; SIGNOFF PASS of gtr_top_eco1 with --release (31 checks); frozen: 0 cells and 0 nets changed
 release-1.1,f49afa6,gtr_tile,eco1,10.1,0.0,10.3,0,0,17034,2489,clean make signoff from a fresh clone with SIGNOFF_FLAGS=--release; all six configurations SIGNOFF PASS; ECO tile 29 checks; netlist and DEF identical to eco1-clean
 release-1.1,f49afa6,gtr_top,eco1,8.0,0.0,5.5,0,0,28712,4229,ECO top SIGNOFF PASS with --release (31 checks); frozen 0 cells and 0 nets; 1 own step failed (ECO tile utilization 69.3%)
+r12-tile,2948cad,gtr_tile,8_final,18.1,0.0,9.0,0,0,16666,2438,release 1.2's tile from the mended RTL with the false-lock indicator; placed utilization 67.8%; SIGNOFF PASS with --record (27 checks) and --release (28)
+r12-tile,2948cad,gtr_tile,vt,12.1,0.0,9.0,0,0,16666,2438,Vt recovery of release 1.2's tile: 4430 cells to RVT (33.0%); SIGNOFF PASS with --record (28 checks) and --release (29)
+r12-top,2948cad,gtr_top,7_2_route,20.0,0.0,11.6,0,0,29411,29215,release 1.2's top base flow; final stage with extracted parasitics +7.9 ps and hold -6.0 ps before the timing rounds
+r12-top-eco-inc,2948cad,gtr_top,eco,,,,0,,29768,,first timing round with its incremental detailed route: DRT-1231 at gen_tile[3].u_buffer.write_pointer[1]_reg/SE (an untouched flop) twice; the second time with two sites of padding around touched cells
+r12-top-eco,0eed2cd,gtr_top,eco,24.6,0.0,4.1,0,0,29768,29248,first timing round routing every net from its kept guide: 401 cells added or changed; 0 violations in 2848 s
+r12-top-eco2-first,0eed2cd,gtr_top,eco2,24.3,0.0,3.5,0,0,29854,29255,second timing round (86 hold buffers); top sign-off SIGNOFF PASS (29 checks) but own flat check hold -4.6 ps at FF on five input-port paths; superseded
+r12-top-eco2,42eeb1e,gtr_top,eco2,23.4,0.0,5.2,0,0,29934,29260,second timing round with input-port hold repaired against a reference 15 ps earlier (163 hold buffers); flat check hold +2.0 ps at FF
+r12-top,42eeb1e,gtr_top,vt,14.4,0.0,5.2,0,0,29934,29260,Vt recovery of release 1.2's top: 2575 cells to RVT (33.0%)

@@ -38,19 +38,19 @@ gtr_top,bench_loop_latency_cycles,16
 gtr_top,bench_samples_per_cycle,8
 gtr_top,bench_window_end_ns,4278.7
 gtr_top,bench_window_start_ns,981.5
-gtr_top,cell_area_um2,4229.34
+gtr_top,cell_area_um2,4253.19
 gtr_top,core_area_um2,50629.6
 gtr_top,die_area_um2,51129.2
 gtr_top,excepted_endpoints,896
 gtr_top,exceptions,9
-gtr_top,hold_slack_ns,0.005584
+gtr_top,hold_slack_ns,0.005216
 gtr_top,max_delays_ns,40.823
 gtr_top,period_ns,0.941
-gtr_top,power_mw,144.523
-gtr_top,setup_slack_ns,0.016664
-gtr_top,synth_cells,20461
+gtr_top,power_mw,73.2881
+gtr_top,setup_slack_ns,0.023362
+gtr_top,synth_cells,20509
 gtr_top,timed_endpoints,25872
-gtr_top,wire_length_um,266688
+gtr_top,wire_length_um,268737
 gtr_top_vt,bench_cycles,5704
 gtr_top_vt,bench_loop_latency_cycles,16
 gtr_top_vt,bench_samples_per_cycle,8
