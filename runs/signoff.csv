@@ -46,7 +46,7 @@ gtr_top,exceptions,9
 gtr_top,hold_slack_ns,0.005216
 gtr_top,max_delays_ns,40.823
 gtr_top,period_ns,0.941
-gtr_top,power_mw,73.2881
+gtr_top,power_mw,146.179
 gtr_top,setup_slack_ns,0.023362
 gtr_top,synth_cells,20509
 gtr_top,timed_endpoints,25872

@@ -22,7 +22,7 @@ releases 1.0 and 1.1, each with a test that failed before the mend (`runs/r12-fu
   was averaged with two shifts.
 
 Both levels were laid out again from this RTL in sign-off run r12-signoff (`runs/r12-signoff.rst`),
-with the frozen outlines, pins and register map of release 1.0. The tile and the recovered tile give SIGNOFF PASS with `--record` and again with `--release`. The top's first complete sign-off passed 28 of its 29 checks and failed `levels`, because the tile's GDS had been streamed again, with new header dates, after the tile's sign-off judged it; the judged GDS is back in place and the sign-off of both top configurations runs again, so the top is not signed off at this commit (`signoff/pending`). The project's own checks that have finished pass: flat timing and clock levels on both pairs, floorplan and scan targets, Vt mix, the four-state and power-up runs, and the hand-off views.
+with the frozen outlines, pins and register map of release 1.0. The tile and the recovered tile give SIGNOFF PASS with `--record` and again with `--release`. The top gives SIGNOFF PASS with `--record` (29 checks); its first complete sign-off had failed `levels` only, because make had streamed the tile's GDS again with new header dates after the tile's sign-off judged it, and it passed once the judged GDS was back. The recovered top's sign-off was still running at this commit (`signoff/pending`). The project's own checks that have finished pass: flat timing and clock levels on both pairs, floorplan and scan targets, Vt mix, the four-state and power-up runs, and the hand-off views.
 
 Release 1.1's ECO (patch, scripts and sign-off configurations) is no longer built; its files are
 kept in `eco/release-1.1` outside the build and CI, and they run at commit f49afa6, where
@@ -38,7 +38,7 @@ otherwise.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks with `--record`; 28 with `--release` | 42eeb1e, r12-signoff |
-| sign-off, top | SIGNOFF PASS | not signed off at this commit: 28 of 29 checks passed with `--record`, `levels` failed (`signoff/pending`) | 42eeb1e, r12-signoff |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record`, on the tile GDS that the tile's sign-off judged (a first run failed `levels` on a re-streamed tile GDS) | 42eeb1e, r12-signoff |
 | sign-off, tile Vt recovery | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--record` (frozen among them); 29 with `--release` | 42eeb1e, r12-signoff |
 | sign-off, top Vt recovery | SIGNOFF PASS | not run to its end at this commit (`signoff/pending`) | 42eeb1e, r12-signoff |
 | core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +18.1 ps, top +23.4 ps; recovered tile +12.1 ps, recovered top +14.4 ps (flow, not yet sign-off) (sign-off) | r12-signoff |
@@ -56,12 +56,12 @@ otherwise.
 | SLVT share | <= 35% of cells | tile 2.4%, top 0.6% (own check) | r12-signoff |
 | RVT after recovery | >= 32% of cells | tile 6.4% to 33.0%, top 24.4% to 33.0% (own check and recovery report) | r12-signoff |
 | leakage at TT, before and after recovery | reported | `make vt-report`: tile 0.0231 to 0.0176 mW; top own cells 0.0349 to 0.0322 mW, eight tiles 0.185 to 0.141 mW, eight SRAMs 1.031 mW (estimate), total 1.251 to 1.204 mW (estimate), `doc/recovery.rst` | r12-signoff |
-| power at TT, workload | reported | tile 9.11 mW, top 73.3 mW (sign-off power of the top run); recovered 8.96 mW and not yet measured | r12-signoff |
+| power at TT, workload | reported | tile 9.11 mW, top 146.2 mW (tiles at their own figure); recovered 8.96 mW and not yet measured | r12-signoff |
 | static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.27%, top 1.22% (worse rail, the top's first complete sign-off); the IR sum waits for the top's sign-off | r12-signoff |
 | channels between tiles | <= 10 um | 7.97 to 8.02 um (own floorplan check) | r12-signoff |
 | scan chains | tile 4, top 8 core and 1 configuration | tile 4 chains of 630 to 631 flops, loaded, captured and unloaded (own scan shift); the top's 9 chains of 25,521 flops were still in simulation at this commit | r12-signoff |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (tile sign-off; top function check of CI) | r12-signoff; CI of 3560ab4 |
-| mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20 (sign-off); top 30 of 30, 19 of 20 (sign-off of the top, survivor analysis finished; CI of 3560ab4 gave 29 of 30 and 16 of 20 with the analysis stopped for memory) | r12-signoff; CI of 3560ab4 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20 (sign-off); top 29 of 30, 16 of 20 (sign-off; its survivor analysis was stopped for memory, and in the top's first complete run, where it finished, 30 of 30 and 19 of 20) | r12-signoff; CI of 3560ab4 |
 | register port after a late configuration reset | no access without a request, defaults after both resets | bench `resets` run and power-up run (62 cases) pass; both failed on release 1.1's port | 22802b4, `runs/r12-function.rst` |
 | settings written at a stop | each acts at one edge, waiting samples finished with the new settings | `average_stop` and `settings_stop` pass; release 1.1's estimator failed `average_stop` (902 checks) | cf232d9, `runs/r12-function.rst` |
 | CI | passes from a fresh clone | 14 passed in 2,386 s (fresh clone of 3560ab4 with an empty `HOME`, beside the top's route and the tile's sign-off) | CI of 3560ab4 |
