@@ -164,3 +164,76 @@ recovered top's sign-off, already started on the new file, was stopped, and both
 configurations ran again. Figures of that first complete run: setup +23.4 ps at SS, hold +5.2 ps
 at FF, every port register within 37.5 ps of the mean, IR drop 1.22% (VSS), power 73.3 mW at TT on
 the workload, mutants 30 of 30 and 19 of 20 with the survivor analysis finished.
+
+Both configurations then ran side by side on the judged GDS (18:27 to 19:14 UTC)::
+
+    SIGNOFF PASS gtr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS gtr_top_vt: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off of release 1.2's top
+   :header-rows: 1
+
+   * - figure
+     - top
+     - recovered top
+   * - setup at SS
+     - +23.4 ps
+     - +14.4 ps
+   * - hold at FF
+     - +5.2 ps
+     - +5.2 ps
+   * - port registers, worst from the mean
+     - 37.5 ps
+     - 37.5 ps
+   * - IR drop, worse rail
+     - 1.22% (VSS)
+     - 1.22% (VSS)
+   * - power at TT, workload
+     - 146.2 mW
+     - 145.0 mW
+   * - mutants
+     - 29 of 30, 16 of 20
+     - 30 of 30, 19 of 20
+   * - frozen
+     -
+     - 0 changes but Vt
+
+In the top's run the survivor analysis was stopped for memory (``yosys exited with -9``) while
+the recovered top's ran beside it, so five survivors stayed untried; the bars pass without it.
+The IR sums (own check) are 1.06% on VDD and 1.44% on VSS for both pairs.
+
+The restored tile GDS also changed the content stamp of the top's Vt recovery: a make call for
+the hand-off after the restore started the recovery again, and it was stopped within a minute,
+before it wrote anything but its log (so the recovery's log of this run is lost; its rounds are
+in ``doc/recovery.rst``) and its stamp. The recovered top's database is the one of 17:38 UTC,
+which both sign-off runs read. The hand-off views (``build/handoff``, MANIFEST at 42eeb1e,
+clean) were written before the restore and carry the re-streamed tile GDS.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state run, power-up run
+     - pass (62 cases)
+   * - floorplan and scan targets
+     - pass at both levels (tile utilization 67.8%, channels 7.97 to 8.02 um, 9 top chains)
+   * - flat timing, base and recovered pair
+     - pass (hold +2.0 ps at FF, setup +20.4 and +14.4 ps at SS)
+   * - clock levels
+     - pass (tile copies -14.9 to +1.1 ps from the top's mean)
+   * - Vt mix
+     - pass (tile SLVT 2.4%, RVT 33.0% recovered; top SLVT 0.6%, RVT 33.0% recovered)
+   * - IR sum
+     - pass (1.44% on VSS, both pairs)
+   * - scan shift
+     - tile: 4 chains of 630 to 631 flops pass; top: 9 chains of 25,521 flops not finished when
+       this record was written (started 17:36 UTC beside the sign-off runs)
+   * - hand-off views
+     - built
+
+Not run: the top configurations with ``--release``, and one clean ``make signoff`` from a fresh
+clone of the release commit.

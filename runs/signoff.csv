@@ -56,16 +56,16 @@ gtr_top_vt,bench_loop_latency_cycles,16
 gtr_top_vt,bench_samples_per_cycle,8
 gtr_top_vt,bench_window_end_ns,4278.7
 gtr_top_vt,bench_window_start_ns,981.5
-gtr_top_vt,cell_area_um2,4229.34
+gtr_top_vt,cell_area_um2,4253.19
 gtr_top_vt,core_area_um2,50629.6
 gtr_top_vt,die_area_um2,51129.2
 gtr_top_vt,excepted_endpoints,896
 gtr_top_vt,exceptions,9
-gtr_top_vt,hold_slack_ns,0.005528
+gtr_top_vt,hold_slack_ns,0.005216
 gtr_top_vt,max_delays_ns,40.823
 gtr_top_vt,period_ns,0.941
-gtr_top_vt,power_mw,143.332
-gtr_top_vt,setup_slack_ns,0.008048
-gtr_top_vt,synth_cells,20461
+gtr_top_vt,power_mw,144.977
+gtr_top_vt,setup_slack_ns,0.014435
+gtr_top_vt,synth_cells,20509
 gtr_top_vt,timed_endpoints,25872
-gtr_top_vt,wire_length_um,266688
+gtr_top_vt,wire_length_um,268737

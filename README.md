@@ -22,7 +22,15 @@ releases 1.0 and 1.1, each with a test that failed before the mend (`runs/r12-fu
   was averaged with two shifts.
 
 Both levels were laid out again from this RTL in sign-off run r12-signoff (`runs/r12-signoff.rst`),
-with the frozen outlines, pins and register map of release 1.0. The tile and the recovered tile give SIGNOFF PASS with `--record` and again with `--release`. The top gives SIGNOFF PASS with `--record` (29 checks); its first complete sign-off had failed `levels` only, because make had streamed the tile's GDS again with new header dates after the tile's sign-off judged it, and it passed once the judged GDS was back. The recovered top's sign-off was still running at this commit (`signoff/pending`). The project's own checks that have finished pass: flat timing and clock levels on both pairs, floorplan and scan targets, Vt mix, the four-state and power-up runs, and the hand-off views.
+with the frozen outlines, pins and register map of release 1.0. All four configurations give SIGNOFF
+PASS with `--record`: the tile (27 checks), the top (29), the recovered tile (28) and the recovered
+top (30, frozen among them). The two tile configurations also pass with `--release` (28 and 29); the
+top configurations were not run with `--release`. The top's first complete sign-off had failed
+`levels` alone, because make had streamed the tile's GDS again with new header dates after the
+tile's sign-off judged it, and it passed once the judged GDS was back. Every own check passes but
+the top's scan shift, which had not finished at this commit (`signoff/pending`); the tile's chains
+pass. The run was made step by step in the checkout, not as one `make signoff` call from a fresh
+clone.
 
 Release 1.1's ECO (patch, scripts and sign-off configurations) is no longer built; its files are
 kept in `eco/release-1.1` outside the build and CI, and they run at commit f49afa6, where
@@ -40,9 +48,9 @@ otherwise.
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks with `--record`; 28 with `--release` | 42eeb1e, r12-signoff |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record`, on the tile GDS that the tile's sign-off judged (a first run failed `levels` on a re-streamed tile GDS) | 42eeb1e, r12-signoff |
 | sign-off, tile Vt recovery | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--record` (frozen among them); 29 with `--release` | 42eeb1e, r12-signoff |
-| sign-off, top Vt recovery | SIGNOFF PASS | not run to its end at this commit (`signoff/pending`) | 42eeb1e, r12-signoff |
-| core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +18.1 ps, top +23.4 ps; recovered tile +12.1 ps, recovered top +14.4 ps (flow, not yet sign-off) (sign-off) | r12-signoff |
-| hold at FF | >= 0 | tile +9.4 ps, top +5.2 ps; recovered +8.9 ps and +5.2 ps (flow, not yet sign-off) (sign-off) | r12-signoff |
+| sign-off, top Vt recovery | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--record` (frozen among them: nothing but Vt changed) | 42eeb1e, r12-signoff |
+| core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | tile +18.1 ps, top +23.4 ps; recovered tile +12.1 ps, recovered top +14.4 ps (sign-off) | r12-signoff |
+| hold at FF | >= 0 | tile +9.4 ps, top +5.2 ps; recovered +8.9 ps and +5.2 ps (sign-off) | r12-signoff |
 | port-register skew | within 47.05 ps of the mean | every port register of both levels within it (sign-off `clocks`: tile 20.0 ps, top 37.5 ps at worst, 0 of 1,172 over) | r12-signoff |
 | flat timing across both levels | WNS >= 0, both modes, SS and FF | base pair: func setup +20.4 ps at SS, hold +2.0 ps at FF; recovered pair: +14.4 ps, +2.0 ps; shift met (the first top layout had -4.6 ps hold, `runs/r12-signoff.rst`) | r12-signoff |
 | clock levels | each tile copy within 47 ps of the top's mean | pass at SS and FF, base and recovered pair (tile copies -14.9 to +1.1 ps from the top's mean) | r12-signoff |
@@ -56,8 +64,8 @@ otherwise.
 | SLVT share | <= 35% of cells | tile 2.4%, top 0.6% (own check) | r12-signoff |
 | RVT after recovery | >= 32% of cells | tile 6.4% to 33.0%, top 24.4% to 33.0% (own check and recovery report) | r12-signoff |
 | leakage at TT, before and after recovery | reported | `make vt-report`: tile 0.0231 to 0.0176 mW; top own cells 0.0349 to 0.0322 mW, eight tiles 0.185 to 0.141 mW, eight SRAMs 1.031 mW (estimate), total 1.251 to 1.204 mW (estimate), `doc/recovery.rst` | r12-signoff |
-| power at TT, workload | reported | tile 9.11 mW, top 146.2 mW (tiles at their own figure); recovered 8.96 mW and not yet measured | r12-signoff |
-| static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.27%, top 1.22% (worse rail, the top's first complete sign-off); the IR sum waits for the top's sign-off | r12-signoff |
+| power at TT, workload | reported | tile 9.11 mW, top 146.2 mW (tiles at their own figure); recovered 8.96 mW and 145.0 mW | r12-signoff |
+| static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.27%, top 1.22% (worse rail); IR sum 1.44% (VSS) on both pairs (own check) | r12-signoff |
 | channels between tiles | <= 10 um | 7.97 to 8.02 um (own floorplan check) | r12-signoff |
 | scan chains | tile 4, top 8 core and 1 configuration | tile 4 chains of 630 to 631 flops, loaded, captured and unloaded (own scan shift); the top's 9 chains of 25,521 flops were still in simulation at this commit | r12-signoff |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (tile sign-off; top function check of CI) | r12-signoff; CI of 3560ab4 |
