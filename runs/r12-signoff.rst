@@ -230,10 +230,13 @@ Own checks
    * - IR sum
      - pass (1.44% on VSS, both pairs)
    * - scan shift
-     - tile: 4 chains of 630 to 631 flops pass; top: 9 chains of 25,521 flops not finished when
-       this record was written (started 17:36 UTC beside the sign-off runs)
+     - pass: tile 4 chains of 630 to 631 flops; top 9 chains of 79 to 3,358 flops, 25,521 in
+       all (17:36 to 19:22 UTC, beside the sign-off runs)
    * - hand-off views
      - built
+
+``make signoff-summary`` then read every step's status as ``0`` and ended with
+``signoff: 0 runs failed``.
 
 Not run: the top configurations with ``--release``, and one clean ``make signoff`` from a fresh
 clone of the release commit.

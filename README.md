@@ -24,13 +24,12 @@ releases 1.0 and 1.1, each with a test that failed before the mend (`runs/r12-fu
 Both levels were laid out again from this RTL in sign-off run r12-signoff (`runs/r12-signoff.rst`),
 with the frozen outlines, pins and register map of release 1.0. All four configurations give SIGNOFF
 PASS with `--record`: the tile (27 checks), the top (29), the recovered tile (28) and the recovered
-top (30, frozen among them). The two tile configurations also pass with `--release` (28 and 29); the
-top configurations were not run with `--release`. The top's first complete sign-off had failed
-`levels` alone, because make had streamed the tile's GDS again with new header dates after the
-tile's sign-off judged it, and it passed once the judged GDS was back. Every own check passes but
-the top's scan shift, which had not finished at this commit (`signoff/pending`); the tile's chains
-pass. The run was made step by step in the checkout, not as one `make signoff` call from a fresh
-clone.
+top (30, frozen among them), and every own check passes (`make signoff-summary`: `signoff: 0 runs
+failed`), with `signoff/pending` empty. The two tile configurations also pass with `--release` (28
+and 29); the top configurations were not run with `--release`. The top's first complete sign-off had
+failed `levels` alone, because make had streamed the tile's GDS again with new header dates after
+the tile's sign-off judged it, and it passed once the judged GDS was back. The run was made step by
+step in the checkout, not as one `make signoff` call from a fresh clone.
 
 Release 1.1's ECO (patch, scripts and sign-off configurations) is no longer built; its files are
 kept in `eco/release-1.1` outside the build and CI, and they run at commit f49afa6, where
@@ -67,7 +66,7 @@ otherwise.
 | power at TT, workload | reported | tile 9.11 mW, top 146.2 mW (tiles at their own figure); recovered 8.96 mW and 145.0 mW | r12-signoff |
 | static IR drop | 0.5% tile, 2.0% top, 2.5% summed | tile 0.27%, top 1.22% (worse rail); IR sum 1.44% (VSS) on both pairs (own check) | r12-signoff |
 | channels between tiles | <= 10 um | 7.97 to 8.02 um (own floorplan check) | r12-signoff |
-| scan chains | tile 4, top 8 core and 1 configuration | tile 4 chains of 630 to 631 flops, loaded, captured and unloaded (own scan shift); the top's 9 chains of 25,521 flops were still in simulation at this commit | r12-signoff |
+| scan chains | tile 4, top 8 core and 1 configuration | final netlists: tile 4 chains of 630 to 631 flops (2,523), top 9 chains of 79 to 3,358 flops (25,521), loaded, captured and unloaded (own scan shift) | 42eeb1e, r12-signoff |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (tile sign-off; top function check of CI) | r12-signoff; CI of 3560ab4 |
 | mutants | 26 of 30, 14 of 20 control | tile 30 of 30, 18 of 20 (sign-off); top 29 of 30, 16 of 20 (sign-off; its survivor analysis was stopped for memory, and in the top's first complete run, where it finished, 30 of 30 and 19 of 20) | r12-signoff; CI of 3560ab4 |
 | register port after a late configuration reset | no access without a request, defaults after both resets | bench `resets` run and power-up run (62 cases) pass; both failed on release 1.1's port | 22802b4, `runs/r12-function.rst` |
