@@ -154,11 +154,11 @@ mend with a test that failed before it. The specification's RTL freeze section h
 
 - The SRAM and tile figures at the top are estimates (typical-only SRAM model, abstract views).
 - Sign-off's own analysis of the top's mutant survivors (whether a survivor changes no output)
-  runs out of memory (`yosys exited with -9`) beside other steps, so it leaves five survivors
-  untried, and the bars pass without it (29 of 30, 16 of 20, in CI of 3560ab4 as in release 1.0).
-  In release 1.0, run alone with one job (4,133 s, 26 GB), it proved four of them equivalent and
-  left top 99 (top 100 in release 1.2's draw), which `make formal` proves; `doc/verification.rst`
-  has the detail. It was not run alone on release 1.2.
+  runs out of memory (`yosys exited with -9`) when other large steps run beside it, and then
+  leaves five survivors untried; the bars pass without it (29 of 30, 16 of 20, in the top's
+  sign-off of r12-signoff and in CI of 3560ab4). In the top's first complete run of r12-signoff
+  it finished (30 of 30, 19 of 20), leaving top 100 (release 1.0's top 99), which `make formal`
+  proves; `doc/verification.rst` has the detail.
 - The top's two timing rounds route every net again from its kept guide, because an incremental
   route of the touched nets stopped on DRT-1231 at an untouched flop's pin (`runs/r12-signoff.rst`).
   Each round takes about 45 minutes where an incremental route took a few.
